@@ -45,12 +45,17 @@ if {[catch {
     set parasitics [file normalize [file join $work_dir extracted.spef]]
 
     # Extract in the work folder, where the extractor leaves its side files
+    # An older SPEF is removed first, so that an empty extraction shows.
     set start_dir [pwd]
     cd $work_dir
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
+    file delete $parasitics
     write_spef $parasitics
     cd $start_dir
+    if {![file exists $parasitics]} {
+      error "the extraction gave no parasitics"
+    }
     set source_note "parasitics extracted from the detailed routes"
   }
   puts $source_note
