@@ -8,6 +8,11 @@ GATESIM_ARGS = --db $(GATESIM_DB) --openroad $(OPENROAD) --threads $(THREADS)
 
 .PHONY: scan-shift scan-shift-fault four-state four-state-fault
 
+# Build the final database first when the checks read the flow's own
+ifeq ($(GATESIM_DB),$(FINAL_DB))
+scan-shift scan-shift-fault four-state four-state-fault: $(FINAL_DB)
+endif
+
 # Shift a random stream through every chain in shift mode
 scan-shift:
 	$(PYTHON_EXE) scripts/check_scan_shift $(GATESIM_ARGS) --report-dir $(REPORT_DIR) \
