@@ -38,6 +38,8 @@ module txc_table
 
   localparam int SETS = 256;
   localparam int WAYS = 2;
+  localparam int SETS_PER_GATE = 16;
+  localparam int GATE_GROUPS = SETS / SETS_PER_GATE;
 
   // Epoch of a timestamp at a quarter of the timeout
   function automatic logic [EPOCH_BITS-1:0] epoch_of(input logic [31:0] timestamp, input logic [4:0] exponent);
@@ -432,12 +434,25 @@ module txc_table
     end
   end
 
-  // Age, clear and update the state flops, one clock gate per set. A set is
-  // clocked only in reset, on a jump or loss, when the update lands on it, or
-  // when aging clears one of its entries.
+  // Age, clear and update the state flops, one clock gate per group of sets. A
+  // group is clocked only in reset, on a jump or loss, when the update lands on
+  // one of its sets, or when aging clears an entry in it. A set's next state
+  // equals its present state whenever its own enable is low, so the group's
+  // other sets keep their state when the group is clocked.
+  logic [SETS-1:0] set_enable;
+  logic [GATE_GROUPS-1:0] group_clk;
+
+  for (genvar group = 0; group < GATE_GROUPS; group++) begin : g_group
+    txc_clock_gate u_gate (
+      .clk(clk),
+      .enable(|set_enable[group*SETS_PER_GATE +: SETS_PER_GATE]),
+      .scan_enable(scan_enable),
+      .gated_clk(group_clk[group])
+    );
+  end
+
   for (genvar set = 0; set < SETS; set++) begin : g_set
     logic set_clk;
-    logic set_enable;
     logic set_apply;
     logic [WAYS-1:0] stale;
     logic loss_stale;
@@ -452,14 +467,8 @@ module txc_table
     assign stale[0] = is_stale(current_epoch, epoch[0]);
     assign stale[1] = is_stale(current_epoch, epoch[1]);
     assign loss_stale = is_stale(current_epoch, loss_time);
-    assign set_enable = !reset_n || stream_jump || lost || set_apply || (valid[0] && stale[0]) || (valid[1] && stale[1]) || (loss && loss_stale);
-
-    txc_clock_gate u_gate (
-      .clk(clk),
-      .enable(set_enable),
-      .scan_enable(scan_enable),
-      .gated_clk(set_clk)
-    );
+    assign set_enable[set] = !reset_n || stream_jump || lost || set_apply || (valid[0] && stale[0]) || (valid[1] && stale[1]) || (loss && loss_stale);
+    assign set_clk = group_clk[set / SETS_PER_GATE];
 
     always_ff @(posedge set_clk) begin
       if (!reset_n) begin
