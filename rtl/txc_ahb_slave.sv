@@ -44,6 +44,7 @@ module txc_ahb_slave (
   logic acknowledge_toggle;
   logic acknowledge_seen;
   logic hclk_hold;
+  logic refusing;
   logic request_toggle;
   logic request_write;
   logic [11:0] request_address;
@@ -93,13 +94,20 @@ module txc_ahb_slave (
   assign address_phase = accepting && hsel && htrans[1] && hready;
   assign access_supported = hsize == 3'b010 && haddr[1:0] == 2'b00;
 
+  // Mark the first cycle of an error response given in reset
+  always_ff @(posedge hclk) begin
+    refusing <= !hclk_reset_n && !refusing && hsel && htrans[1] && hready;
+  end
+
   // Step the transfer
+  // In reset the next state follows the inputs and the refusal mark alone, never the state
+  // itself, so that reset sets it from any value that it powers up in.
   always_ff @(posedge hclk) begin
     if (!hclk_reset_n) begin
       // Refuse a transfer that starts while the slave leaves reset
-      if (state == STATE_ERROR_FIRST) begin
+      if (refusing) begin
         state <= STATE_ERROR_SECOND;
-      end else if (address_phase) begin
+      end else if (hsel && htrans[1] && hready) begin
         state <= STATE_ERROR_FIRST;
       end else begin
         state <= STATE_IDLE;
