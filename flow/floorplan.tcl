@@ -173,6 +173,13 @@ set ::env(MACRO_ROWS_HALO_X) $macro_halo
 set ::env(MACRO_ROWS_HALO_Y) $macro_halo
 source [file join $kit_dir openRoad tapcell.tcl]
 
+# Keep the ways' pin edges clear in global placement
+# The blockages are soft, so that legalization and repair may still use the strip. They come
+# after the taps, because the row cutting would treat them as keep-outs.
+foreach x [list [expr {$way0_x + $way_width + $macro_halo}] [expr {$way1_x - $macro_halo - $way_pin_strip}]] {
+  create_blockage -region [list $x [expr {$way_y - $macro_halo}] [expr {$x + $way_pin_strip}] $core_uy] -soft
+}
+
 # Report rows that carry no tap
 set taps_by_row {}
 foreach inst [$block getInsts] {
