@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
 set_thread_count $threads
 
-# Load the slow and fast corners, so that hold repair sees the fast one
-read_views {SS FF}
+# Load every corner, so that hold repair sees each of them
+read_views {SS TT FF}
 read_db [stage_file 4_place.odb]
 read_sdc $sdc_func
 source [file join $kit_dir setRC.tcl]
@@ -226,7 +226,7 @@ estimate_parasitics -placement
 apply_dont_use {R L}
 repair_timing -setup -verbose
 
-# Repair hold at both corners with the delay cells alone
+# Repair hold at every corner with the delay cells alone
 # A margin is kept, because placement parasitics are less than routed ones.
 set hold_margin 15
 set hold_lib_cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
@@ -245,6 +245,6 @@ global_connect
 # Trees are reported one corner a session, after this stage.
 estimate_parasitics -placement
 report_stage_timing [file join $reports_dir cts_timing.rpt] \
-  "Timing after the tree, func constraints, SS and FF corners, placement parasitics"
+  "Timing after the tree, func constraints, SS, TT and FF corners, placement parasitics"
 
 write_db [stage_file 5_cts.odb]

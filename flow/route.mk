@@ -1,12 +1,13 @@
 # Clock tree and routing
 
 CTS_DB := $(BUILD_DIR)/5_cts.odb
+HOLD_DB := $(BUILD_DIR)/5_hold.odb
 GRT_DB := $(BUILD_DIR)/6_grt.odb
 ROUTED_DB := $(BUILD_DIR)/7_route.odb
 CTS_CLOCK_REPORTS := $(foreach corner,SS TT FF,$(REPORT_DIR)/5_cts_clock_$(corner).rpt)
 STAGE_REPORTS := flow/stage_reports.tcl
 
-.PHONY: cts grt route
+.PHONY: cts hold grt route
 
 # Clock trees, then setup and hold repair
 $(STAMP_DIR)/cts.sum: $(PLACED_DB) FORCE
@@ -23,9 +24,19 @@ $(REPORT_DIR)/5_cts_clock_%.rpt: $(CTS_DB) flow/clock_report.tcl
 
 cts: $(CTS_DB) $(CTS_CLOCK_REPORTS)
 
+# Hold repair in shift mode
+$(STAMP_DIR)/hold.sum: $(CTS_DB) FORCE
+	$(call update_stamp,$@,$(CTS_DB) $(PNR_SETTINGS) $(STAGE_REPORTS) flow/hold.tcl constraints/txc_shift.sdc,)
+
+$(HOLD_DB): $(STAMP_DIR)/hold.sum
+	$(call run_logged,$(LOG_DIR)/5_hold.log,$(OPENROAD_RUN) flow/hold.tcl)
+	@sed -n '1,/^$$/p' $(REPORT_DIR)/hold_shift.rpt
+
+hold: $(HOLD_DB)
+
 # Global routing, with timing repair where it fails
-$(STAMP_DIR)/grt.sum: $(CTS_DB) FORCE
-	$(call update_stamp,$@,$(CTS_DB) $(PNR_SETTINGS) $(STAGE_REPORTS) flow/route.tcl constraints/txc_func.sdc,)
+$(STAMP_DIR)/grt.sum: $(HOLD_DB) FORCE
+	$(call update_stamp,$@,$(HOLD_DB) $(PNR_SETTINGS) $(STAGE_REPORTS) flow/route.tcl constraints/txc_func.sdc,)
 
 $(GRT_DB): $(STAMP_DIR)/grt.sum
 	$(call run_logged,$(LOG_DIR)/6_grt.log,env ROUTE_STEP=global $(OPENROAD_RUN) flow/route.tcl)

@@ -13,7 +13,7 @@ if {[info exists ::env(ROUTE_STEP)]} {
 if {$step ni {global detail}} {
   error "ROUTE_STEP must be global or detail, not $step"
 }
-set input_db [expr {$step eq "global" ? "5_cts.odb" : "6_grt.odb"}]
+set input_db [expr {$step eq "global" ? "5_hold.odb" : "6_grt.odb"}]
 
 read_views {SS FF}
 read_db [stage_file $input_db]

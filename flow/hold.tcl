@@ -1,0 +1,43 @@
+# Hold repair in shift mode
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] stage_reports.tcl]
+set_thread_count $threads
+
+read_views {SS TT FF}
+read_db [stage_file 5_cts.odb]
+set ::clock_tree_built 1
+read_sdc $sdc_shift
+source [file join $kit_dir setRC.tcl]
+apply_dont_use {R L}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Free scan_enable for the repair
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave
+# every register behind a gate untimed here. With scan_enable free the gates pass the scan
+# clock and the shift paths behind them get their hold repair too.
+unset_case_analysis [get_ports scan_enable]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_stage_timing [file join $reports_dir hold_shift_before.rpt] \
+  "Shift mode before its hold repair, SS, TT and FF corners, placement parasitics"
+
+# Repair hold at every corner with the delay cells alone
+set hold_margin 15
+set_dont_use [get_lib_cells */BUF*]
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+repair_timing -hold -hold_margin $hold_margin -verbose
+apply_dont_use {R L}
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing [file join $reports_dir hold_shift.rpt] \
+  "Shift mode after its hold repair, SS, TT and FF corners, placement parasitics"
+
+write_db [stage_file 5_hold.odb]
