@@ -21,7 +21,7 @@ FLOW_COMMON := flow/common.tcl
 SDC_FILES := constraints/txc_func.sdc constraints/txc_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth synth-units synth-timing cases bench ci ci-flow early check clean FORCE
+.PHONY: all synth synth-units synth-timing cases bench ci ci-flow early check signoff clean FORCE
 all: place
 
 # Content stamps
@@ -64,6 +64,12 @@ synth-timing: $(SYNTH_NETLIST)
 
 # Floorplan, power grid, placement and later stages
 include flow/pnr.mk
+include flow/route.mk
+include flow/final.mk
+
+# The project's own checks of the final database and the targets that sign-off does not measure
+include flow/gatesim.mk
+include flow/measure.mk
 
 # Continuous integration
 # The flow through placement fails on an unconstrained endpoint, a constraint
@@ -104,6 +110,24 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Sign-off
+# One run builds every stage to GDS and the hand-off views, then runs the sign-off command
+# and the project's own checks. It goes on past a failed step, so that one run shows every
+# miss, and fails at the end when any step failed.
+OWN_CHECKS := scan-shift four-state own-measures
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	echo "== signoff run"; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	echo "== own checks"; \
+	cat $(REPORT_DIR)/own/*.txt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
