@@ -34,7 +34,9 @@ if {$step eq "global"} {
   # Route globally
   set congestion_file [file join $reports_dir congestion.rpt]
   file delete -force $congestion_file
-  set congestion_iterations 50
+  # Ten rounds leave a few dozen congested gcells for the detailed router. Fifty took an hour
+  # and then started again with the clock nets' rules removed.
+  set congestion_iterations 10
   if {[info exists ::env(CONGESTION_ITERATIONS)]} {
     set congestion_iterations $::env(CONGESTION_ITERATIONS)
   }
