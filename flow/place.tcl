@@ -16,84 +16,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the set of a table state flop
-# Synthesis flattens the state arrays, so the set is the flat bit index modulo the set count,
-# or the index of the set's generate block.
-proc table_set_of {name} {
-  set plain [string map {\\ ""} $name]
-  if {[regexp {^u_back\.u_table\.g_set\[(\d+)\]\.} $plain -> set]} {
-    return $set
-  }
-  if {[regexp {^u_back\.u_table\.(entry_valid|entry_ambiguous|entry_epoch|operation_select)\[(\d+)\]\$} $plain -> array index]} {
-    return [expr {$index % $::table_sets}]
-  }
-  return -1
-}
-
-# Fix the table state in its array for global placement
-# The sets are read through a one-hot select into registers in the channel between the ways.
-# Left to the placer, the sets spread over the core, and the read then crosses the ways, over
-# which only M6 runs east to west. Each set's flops are fixed in a tile south of the ways, on
-# every other row, so that the set logic gathers in the rows between them.
-set way_boxes [lmap inst [macros_by_index $block $way_master 2] {$inst getBBox}]
-set array_lx [expr {[[lindex $way_boxes 0] xMin] / double($dbu) - $table_array_margin}]
-set array_ux [expr {[[lindex $way_boxes 1] xMax] / double($dbu) + $table_array_margin}]
-set core [$block getCoreArea]
-set array_ly [expr {[$core yMin] / double($dbu) + $table_array_bottom}]
-set array_uy [expr {[[lindex $way_boxes 0] yMin] / double($dbu) - $macro_halo - $table_array_gap}]
-set gate_groups [expr {$table_sets / $table_sets_per_gate}]
-set blocks_per_side [expr {int(sqrt($gate_groups))}]
-set tiles_per_side [expr {int(sqrt($table_sets))}]
-set tile_width [expr {($array_ux - $array_lx) / $tiles_per_side}]
-set tile_height [expr {($array_uy - $array_ly) / $tiles_per_side}]
-set tile_rows [expr {int(floor($tile_height / $row_height))}]
-set flop_rows [expr {$tile_rows / 2}]
-puts [format "Table state array (%.1f, %.1f) to (%.1f, %.1f), tiles %.2f x %.2f um" \
-  $array_lx $array_ly $array_ux $array_uy $tile_width $tile_height]
-
-set set_flops [dict create]
-foreach inst [$block getInsts] {
-  set set [table_set_of [$inst getName]]
-  if {$set >= 0} {
-    dict lappend set_flops $set $inst
-  }
-}
-if {[dict size $set_flops] != $table_sets} {
-  error "found state flops of [dict size $set_flops] table sets, expected $table_sets"
-}
-
-set fixed_flops {}
-set core_ly [expr {[$core yMin] / double($dbu)}]
-dict for {set insts} $set_flops {
-  set group [expr {$set / $table_sets_per_gate}]
-  set member [expr {$set % $table_sets_per_gate}]
-  set column [expr {($group % $blocks_per_side) * ($tiles_per_side / $blocks_per_side) + $member % ($tiles_per_side / $blocks_per_side)}]
-  set row [expr {($group / $blocks_per_side) * ($tiles_per_side / $blocks_per_side) + $member / ($tiles_per_side / $blocks_per_side)}]
-  set tile_x [expr {$array_lx + $column * $tile_width}]
-  set tile_y [expr {$array_ly + $row * $tile_height}]
-  set per_row [expr {int(ceil([llength $insts] / double($flop_rows)))}]
-  set slot_width [expr {$tile_width / $per_row}]
-  set index 0
-  foreach inst $insts {
-    set x [expr {$tile_x + ($index % $per_row) * $slot_width}]
-    set y [expr {$tile_y + (2 * ($index / $per_row) + 1) * $row_height}]
-    set x [expr {round($x / $site_width) * $site_width}]
-    set y [expr {$core_ly + round(($y - $core_ly) / $row_height) * $row_height}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    lappend fixed_flops $inst
-    incr index
-  }
-}
-puts "Fixed [llength $fixed_flops] table state flops in their array"
-
 # Place globally, driven by timing and congestion
 global_placement -timing_driven -routability_driven -density $place_density
-
-# Free the table state flops for repair and legalization
-foreach inst $fixed_flops {
-  $inst setPlacementStatus PLACED
-}
 
 # Collect the scan flops by clock tree and edge
 # Chains shift on every tree at once, so a flop that captures on the falling edge must come

@@ -29,16 +29,6 @@ set end_pin_layer M5
 # Placement
 set place_density 0.62
 
-# Table state array
-# The state flops of the 256 table sets sit in tiles south of the ways, one tile a set and one
-# block of four by four tiles for each group of sets behind one clock gate. The array reaches
-# this far beyond the ways' outer edges, and stops this far below their halo.
-set table_sets 256
-set table_sets_per_gate 16
-set table_array_margin 14.0
-set table_array_gap 1.0
-set table_array_bottom 4.0
-
 # Pin edges of the ways
 # Global placement leaves a strip along each way's pin edge free, for the routes into the pins
 # and the hold buffers on them.
