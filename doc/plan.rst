@@ -568,16 +568,12 @@ each side column. The two ways face each other across a channel of about
 
 The state flops of the 256 sets (valid, ambiguous and epoch of both
 entries, the order bit, the loss mark and the one-hot select bit) take
-about a third of the cell area and do not fit in the channel. They sit in
-an array south of the ways, one tile for each set and one block of four by
-four tiles for the 16 sets behind each clock gate. The placement script
-fixes the flops in their tiles for global placement only, so the set logic
-gathers in the rows between them, and frees them for repair and
-legalization. Left to the placer, the sets spread over the whole core and
-the one-hot read crossed the ways, over which only M6 runs east to west
-(``runs/r04_clock_tree_trial.rst``). A 3 um strip along each way's pin edge
-is kept clear in global placement (a soft blockage), for the routes into
-the pins and the hold buffers on them.
+about a third of the cell area and do not fit in the channel. The placer
+spreads them over much of the core, driven by timing. A trial that
+fixed them in an array south of the ways for global placement did not
+route globally (``runs/r06_table_array.rst``). A 3 um strip along each
+way's pin edge is kept clear in global placement (a soft blockage), for the
+routes into the pins and the hold buffers on them.
 
 .. list-table::
    :header-rows: 1
@@ -593,18 +589,15 @@ the pins and the hold buffers on them.
    * - ingress logic
      - beside each column on its pin side, tap and core halves together
    * - prefetch and merge
-     - beside the FIFO columns and around the table state array, placed
-       by timing
+     - beside the FIFO columns and south of the ways, placed by timing
    * - table ways
      - two columns against the north edge in the centre, way 0 pins facing
        east and way 1 pins facing west
    * - table channel
      - about 38 um between the ways, holding the operation registers, the
        set-state read registers and the compare
-   * - table state array
-     - south of the ways, from 14 um west of way 0 to 14 um east of way 1
-       and from 4 um above the core's south edge to 1 um below the ways'
-       halo
+   * - table set state
+     - spread by the placer over much of the core
    * - input queue
      - south mouth of the channel
    * - formatter and output queue

@@ -98,7 +98,10 @@ if {$step eq "global"} {
   if {![grt::have_routes]} {
     error "[stage_file 6_grt.odb] holds no global routes"
   }
-  detailed_route -output_drc [file join $reports_dir route_drc.rpt] -drc_report_iter_step 5 -verbose 1
+  # Bound the router's rounds, so that a design that does not converge still ends with its
+  # violations reported
+  detailed_route -output_drc [file join $reports_dir route_drc.rpt] -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter 24
   set markers 0
   set drc_file [file join $reports_dir route_drc.rpt]
   if {[file exists $drc_file]} {
