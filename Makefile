@@ -92,7 +92,7 @@ cases:
 	git diff --exit-code --stat -- tests/cases
 SIGNOFF_CORES ?= 8
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES)
 
 ci:
 	@passed=0; failed=0; placed=yes; \
