@@ -7,10 +7,10 @@ read_views {SS}
 read_db [stage_file 7_route.odb]
 set block [ord::get_db_block]
 
-# Fill every row gap with decap and filler cells
-# Decap cells go in after detailed routing, so the router never works around
-# their M1 shapes. Their spacing to the routed wires is left to sign-off.
-filler_placement $fill_cells
+# Fill every row gap with filler cells
+# Decap cells are left out, because their M1 shapes, placed after detailed routing,
+# can break the spacing to the router's pin connections.
+filler_placement [lsearch -all -inline -not -glob $fill_cells DECAP*]
 check_placement -verbose
 
 # Tie the supplies of the new cells
