@@ -82,7 +82,7 @@ if {$step eq "global"} {
     detailed_placement
     check_placement -verbose
     global_connect
-    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion_file
+    global_route -end_incremental -verbose -congestion_report_file $congestion_file
     estimate_parasitics -global_routing
     puts $summary [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" \
       [sta::worst_slack -max] [sta::worst_slack -min]]
