@@ -58,19 +58,17 @@ if {$step eq "global"} {
   set hold_wns [sta::worst_slack -min]
   puts $summary [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
 
-  # Repair hold, and setup where it misses by little
+  # Repair small misses only
   # Hold repair uses the delay cells alone, with a smaller margin than after the tree,
   # because global-route parasitics are close to the routed ones. A setup miss of more
   # than 100 ps is left for an earlier stage to fix, because repair at this stage takes
   # hours on thousands of endpoints and leaves the cause in place.
   set repair_limit -100.0
-  set repair_setup [expr {$setup_wns < 0 && $setup_wns >= $repair_limit}]
   if {$setup_wns < $repair_limit} {
-    puts $summary [format "no setup repair: setup WNS below %.0f ps" $repair_limit]
-  }
-  if {$repair_setup || $hold_wns < 0} {
+    puts $summary [format "no repair: setup WNS below %.0f ps" $repair_limit]
+  } elseif {$setup_wns < 0 || $hold_wns < 0} {
     global_route -start_incremental
-    if {$repair_setup} {
+    if {$setup_wns < 0} {
       repair_timing -setup -verbose
     }
     if {$hold_wns < 0} {
