@@ -260,3 +260,48 @@ ages nothing, every entry is checked in every cycle at every timeout, an
 entry lives between three quarters of the timeout and the full timeout, and
 the 24-bit latency field holds every age up to the longest timeout of
 2^24 ns.
+
+Faults found by the first full pass
+-----------------------------------
+
+The gate-level checks and the layout runs of the first full pass
+(``runs/r06_table_array.rst``, ``runs/r07_first_full_pass.rst``) found
+these faults in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - F1
+     - The AHB slave's reset chose the next state from the state itself.
+       Synthesis encoded the state one-hot, and from the all-zero code that
+       a register can power up in, the slave stayed stuck with hreadyout
+       low through any reset.
+     - high
+     - In reset the next state follows the inputs and a refusal mark
+       alone (commit ``47ce3b7``).
+     - four-state gate-level run (``make four-state``)
+   * - F2
+     - One clock gate for each of the 256 table sets left 308 gates on
+       core_clk, and the tree builder could not balance them within 350 ps
+       and 80 ps.
+     - medium
+     - One gate for each group of 16 sets, enabled by the OR of their
+       enables, since a set's next state equals its present state while its
+       own enable is low (commit ``83ce9d2``). The tree still misses both
+       targets.
+     - clock tree reports (runs/r04, r07)
+   * - F3
+     - The one-hot read of the set state runs from flops spread over the
+       core to registers in the channel, and misses setup by up to 677 ps
+       on global routes.
+     - high
+     - Open: a local placement of the sets that still routes, or a read
+       stage near the sets that starts one cycle earlier from the input
+       queue's head.
+     - global route timing (runs/r07)

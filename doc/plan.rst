@@ -554,12 +554,12 @@ Floorplan
 ---------
 
 The outline follows from the area. The first estimate of the cells was about
-6,000 um2, and synthesis at a prefetch depth of two gives 8,256 um2. The
-macros take 4,682 um2 (eight FIFOs of 8.36 x 28.0 um and two ways of
-16.72 x 84.0 um). At the starting utilization of 53%, the core needs about
-24,400 um2, which at the required 1.2:1 aspect ratio is 171.1 x 142.6 um
-(``runs/r03_placement.rst``). The outline is fixed at RTL freeze from the
-measured cell area, and until then it follows each netlist.
+6,000 um2, and synthesis of the frozen RTL at a prefetch depth of two gives
+8,180 um2. The macros take 4,682 um2 (eight FIFOs of 8.36 x 28.0 um and two
+ways of 16.72 x 84.0 um). At the starting utilization of 53%, the core needs
+about 24,280 um2, which at the required 1.2:1 aspect ratio is 170.640 x
+142.290 um (``runs/r07_first_full_pass.rst``). This outline is fixed in
+``flow/plan.tcl`` since RTL freeze, so later netlists keep it.
 
 The table ways are 84 um tall, so against the north edge they span about
 y = 58 to 142 um of the core. Four FIFO macros stack to 112 um, which fits

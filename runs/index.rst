@@ -65,6 +65,56 @@ are placed standard cells with scan, taps and buffers.
      - 283 (20 after 50 iterations)
      - not run
      - 10,912
+   * - r06a (``r06_table_array.rst``)
+     - d86d961
+     - global route, stopped
+     - +23.2 at placement, -6.4 after the tree
+     - 0 at placement
+     - +10.6 func, +12.2 shift, after repair
+     - not converged after an hour
+     - not run
+     - 10,399 after the tree
+   * - r06b (``r06_table_array.rst``)
+     - 435c534 (placement)
+     - global route
+     - -7.2 at placement, -283.9 at global route
+     - -19.6 at global route
+     - -193.6 at global route
+     - 30 (10 rounds)
+     - not run
+     - 10,577 after the tree
+   * - r06c (``r06_table_array.rst``)
+     - d86d961
+     - clock tree with ``-no_insertion_delay``
+     - -1.5 after the tree
+     - -0.002
+     - -75.2 after hold repair
+     - not run
+     - not run
+     - 10,445
+   * - r07 (``r07_first_full_pass.rst``)
+     - 03ce0c4
+     - global route, detailed route started
+     - -4.3 after the tree, -676.8 at global route
+     - -25.2 at global route
+     - +7.0 func, +14.1 shift after repair; -182.1 at global route
+     - 19 (10 rounds)
+     - not yet
+     - 10,661 after hold repair
+   * - r08 (CI)
+     - 0bf7c0f
+     - placement, with the CI checks
+     - -7.2
+     - -0.007
+     - not reported
+     - not run
+     - not run
+     - as r06b
+
+r08 is the CI run of commit ``0bf7c0f`` from a clean clone with an empty
+HOME (``bash .ci/run``, 24 minutes 45 seconds): 5 passed, 0 failed, with
+coverage in the bench step. Its placed database is identical by checksum to
+the one of r06b and r07, which were placed with the same script and inputs.
 
 r05 is the CI run of commit ``6d89cde`` from a clean clone with an empty
 HOME (``bash .ci/run``, 25 minutes): 5 passed, 0 failed. Its placement, after
