@@ -93,7 +93,7 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - 10,445
    * - r07 (``r07_first_full_pass.rst``)
-     - 03ce0c4
+     - 6f6f95d
      - global route, detailed route started
      - -4.3 after the tree, -676.8 at global route
      - -25.2 at global route

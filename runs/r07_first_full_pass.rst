@@ -49,7 +49,7 @@ links between trees and from scan_in, and took them to +14.1 ps with 913
 delay cells. Hold buffers then stand at 7,101 cells, 723.7 um2, 6.79% of
 cell area.
 
-Global routing (``03ce0c4``)
+Global routing (``6f6f95d``)
 ----------------------------
 
 Ten congestion rounds took 10 minutes 53 seconds and left an overflow of 19

@@ -16,7 +16,7 @@ The block is **not signed off**. The RTL is frozen at commit `47ce3b7`, and
 the outline that it gives (170.640 x 142.290 um) is fixed in
 `flow/plan.tcl`. From here on an RTL change needs a reason from a report, a
 review or a failing test. The first full pass, run r07, took the frozen RTL
-with the flow of commit `03ce0c4` through placement, clock trees, hold
+with the flow of commit `6f6f95d` through placement, clock trees, hold
 repair in both modes and global routing, and started detailed routing. It
 has not reached the final database, so `make signoff` has not run end to
 end and there is no sign-off verdict yet. The layout figures
