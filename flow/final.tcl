@@ -1,4 +1,4 @@
-# Filler, decap and final database
+# Filler cells and final database
 
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads
