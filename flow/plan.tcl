@@ -8,8 +8,9 @@ set place_site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 
-# Set the core size {width height} in um at RTL freeze, so that later netlists keep the outline.
-set frozen_core_size {}
+# Core size {width height} in um, fixed at RTL freeze, so that later netlists keep the outline
+# The frozen RTL (commit 47ce3b7) gives 52.97% starting utilization at 1.199:1 with it.
+set frozen_core_size {170.640 142.290}
 
 # Macros
 # Rows (0.27 um) and M4 tracks (0.048 um) line up every 2.16 um, so macros sit on that grid in y
