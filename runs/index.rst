@@ -94,12 +94,12 @@ are placed standard cells with scan, taps and buffers.
      - 10,445
    * - r07 (``r07_first_full_pass.rst``)
      - 6f6f95d
-     - global route, detailed route started
+     - detailed route, first round
      - -4.3 after the tree, -676.8 at global route
      - -25.2 at global route
      - +7.0 func, +14.1 shift after repair; -182.1 at global route
      - 19 (10 rounds)
-     - not yet
+     - 33,074 after the first round
      - 10,661 after hold repair
    * - r08 (CI)
      - 0bf7c0f

@@ -101,3 +101,25 @@ needs room for its routes (a lower local density) or the read needs a
 register stage near the sets, which the table's two-cycle operation does
 not leave without reading the set one cycle earlier, from the input
 queue's head.
+
+Detailed routing (``6f6f95d``)
+------------------------------
+
+The router ran with 12 threads. Its first round took 44 minutes 54 seconds (8 h 19 min of CPU, 25.5 GB at its peak)
+and ended with 33,074 violations on 740,573 um of wire and 903,188 vias::
+
+  Viol/Layer     M1    M2    V2    M3    V3    M4    V4    M5    V5    M6
+  CutSpcTbl       0     0     0     0   496     0   475     0    55     0
+  EOL             0  1334     0   606     0   344     0    42     0     2
+  Metal Spacing 152   737     0  2188     0   777     0   256     0    19
+  Recheck         7  3602     0  2886     0  1133     0   464     0   169
+  Short           0  2839   173  1354    40   658    79   379    15   115
+  eolKeepOut      0  7716     0  1990     0  1622     0   249     0     9
+
+The run was stopped early in the second round, so it left no routed
+database. Nearly all violations sit on M2 and
+M3, where global routing had used 44.8% and 57.8% of the derated capacity
+with one flat adjustment of 25% on every layer. The next pass should keep
+more of M2 and M3 free in global routing (a larger adjustment on the lower
+layers than on M4 to M7) and bring the set-state read together, before
+detailed routing is started again.

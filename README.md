@@ -17,9 +17,10 @@ the outline that it gives (170.640 x 142.290 um) is fixed in
 `flow/plan.tcl`. From here on an RTL change needs a reason from a report, a
 review or a failing test. The first full pass, run r07, took the frozen RTL
 with the flow of commit `6f6f95d` through placement, clock trees, hold
-repair in both modes and global routing, and started detailed routing. It
-has not reached the final database, so `make signoff` has not run end to
-end and there is no sign-off verdict yet. The layout figures
+repair in both modes and global routing. Its detailed routing was stopped
+after the first round, which left 33,074 violations, mostly on M2 and M3,
+so the run has no final database, `make signoff` has not run end to end,
+and there is no sign-off verdict yet. The layout figures
 below come from r07 and name their stage, and the bench figures from the CI
 run r08 on commit `0bf7c0f`.
 
