@@ -110,6 +110,20 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - as r06b
+   * - r09 (CI)
+     - 4a2298b
+     - placement, with the CI checks
+     - -7.2
+     - -0.007
+     - not reported
+     - not run
+     - not run
+     - as r06b
+
+r09 is the CI run of commit ``4a2298b``, with the outline frozen, from a
+clean clone with an empty HOME: 5 passed, 0 failed, in 34 minutes while a
+detailed route ran beside it. Its placed database is again identical by
+checksum to r07's.
 
 r08 is the CI run of commit ``0bf7c0f`` from a clean clone with an empty
 HOME (``bash .ci/run``, 24 minutes 45 seconds): 5 passed, 0 failed, with

@@ -22,7 +22,7 @@ after the first round, which left 33,074 violations, mostly on M2 and M3,
 so the run has no final database, `make signoff` has not run end to end,
 and there is no sign-off verdict yet. The layout figures
 below come from r07 and name their stage, and the bench figures from the CI
-run r08 on commit `0bf7c0f`.
+run r09 on commit `4a2298b`, which passed all five steps.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ run r08 on commit `0bf7c0f`.
 | routing layers | M1 to M7, M8 and M9 power only | set in the flow and held by the floorplan check | r07 |
 | static IR drop | at most 3% per rail | not measured: not signed off yet | |
 | record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r07 |
-| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r08, test=workload |
+| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r09, test=workload |
 | size | about 50,000 placed instances (estimate) | 60,783 synthesized cells at `PREFETCH_DEPTH` 2; 74,461 standard-cell instances (3,379 of them taps) and ten macros after global routing, with 7,101 hold delay cells | r07 |
 
 Open items stand in `signoff/pending`, each with its figure and reason. The
@@ -78,7 +78,7 @@ and placement, checks the placed database (constraints, unconstrained
 endpoints, macros, supplies), runs `signoff run --early` on it, and holds it
 to the floorplan and scan targets with `scripts/check_floorplan`. `.ci/run`
 installs what is missing and calls it. A run from a clean checkout took 25
-minutes, 17 of them in placement (r08).
+minutes, 17 of them in placement, on an otherwise idle machine (r08).
 
 `make signoff` builds every stage to GDS and the hand-off views, runs
 `signoff run signoff/txc.toml`, and then the project's own checks: the scan
