@@ -25,7 +25,11 @@ apply_dont_use {R L}
 # Route signals on M2 to M7 and clocks on M4 to M7
 # M8 and M9 carry only the power grid.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# Keep more of M2 and M3 free than of the upper layers, since the detailed router's
+# violations in r07 were nearly all there
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
 set start [clock seconds]
 set summary [open [file join $reports_dir ${step}_route.rpt] w]
