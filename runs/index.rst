@@ -101,6 +101,15 @@ are placed standard cells with scan, taps and buffers.
      - 19 (10 rounds)
      - 33,074 after the first round
      - 10,661 after hold repair
+   * - r07g (``r07_first_full_pass.rst``)
+     - 6f6f95d with lower-layer adjustments
+     - global route of r07's hold database
+     - -428.4 at global route
+     - -15.9 at global route
+     - -191.8 at global route
+     - 11 (10 rounds)
+     - not run
+     - as r07
    * - r08 (CI)
      - 0bf7c0f
      - placement, with the CI checks

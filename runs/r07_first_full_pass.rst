@@ -123,3 +123,12 @@ with one flat adjustment of 25% on every layer. The next pass should keep
 more of M2 and M3 free in global routing (a larger adjustment on the lower
 layers than on M4 to M7) and bring the set-state read together, before
 detailed routing is started again.
+
+A global route of the same database (``5_hold.odb``) with adjustments of
+45% on M2, 35% on M3 and 15% on M4 to M7 (trial r07g, scripts as
+``6f6f95d`` otherwise) took 14 minutes 43 seconds and moved demand off the
+lower layers (M2 from 229,156 to 166,134, M3 from 419,510 to 354,404),
+with an overflow of 11 against 19. On its parasitics core_clk setup was
+-428.4 ps (TNS -15.9 ns) against -676.8 ps, and hold -191.8 ps. These
+adjustments are the flow's setting from commit ``077822e`` on; detailed
+routing has not been run on them yet.
