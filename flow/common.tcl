@@ -122,6 +122,14 @@ proc read_views {{corner_list {SS}}} {
   }
 }
 
+# Repair hold with the delay cells alone, then free the logic and clock flavors again
+proc repair_hold_with_delay_cells {margin} {
+  set_dont_use [get_lib_cells */BUF*]
+  unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
+  repair_timing -hold -hold_margin $margin -verbose
+  apply_dont_use {R L}
+}
+
 # Apply the dont-use list and bar the threshold flavors not named, once a design is linked
 # Logic is RVT, clock cells are LVT, and SLVT is freed only for timing repair of critical paths.
 proc apply_dont_use {{flavors {R}}} {

@@ -228,12 +228,7 @@ repair_timing -setup -verbose
 
 # Repair hold at every corner with the delay cells alone
 # A margin is kept, because placement parasitics are less than routed ones.
-set hold_margin 15
-set hold_lib_cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-set_dont_use [get_lib_cells */BUF*]
-unset_dont_use $hold_lib_cells
-repair_timing -hold -hold_margin $hold_margin -verbose
-apply_dont_use {R L}
+repair_hold_with_delay_cells 15
 
 # Legalize
 detailed_placement

@@ -24,11 +24,7 @@ report_stage_timing [file join $reports_dir hold_shift_before.rpt] \
   "Shift mode before its hold repair, SS, TT and FF corners, placement parasitics"
 
 # Repair hold at every corner with the delay cells alone
-set hold_margin 15
-set_dont_use [get_lib_cells */BUF*]
-unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-repair_timing -hold -hold_margin $hold_margin -verbose
-apply_dont_use {R L}
+repair_hold_with_delay_cells 15
 
 # Legalize
 detailed_placement

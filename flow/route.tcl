@@ -76,10 +76,7 @@ if {$step eq "global"} {
       repair_timing -setup -verbose
     }
     if {$hold_wns < 0} {
-      set_dont_use [get_lib_cells */BUF*]
-      unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-      repair_timing -hold -hold_margin 5 -verbose
-      apply_dont_use {R L}
+      repair_hold_with_delay_cells 5
     }
     detailed_placement
     check_placement -verbose
