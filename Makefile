@@ -92,6 +92,8 @@ cases:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 SIGNOFF_CORES ?= 8
+# Extra arguments of the whole sign-off run, such as --record
+SIGNOFF_FLAGS ?=
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES)
 
@@ -121,7 +123,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
 	echo "== signoff run"; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	echo "== views"; \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -8,7 +8,7 @@ ECO_RUN = $(call run_logged,$(LOG_DIR)/7_eco_$(1).log,env ECO_STEP=$(1) ROUTE_IT
 .PHONY: eco
 
 $(STAMP_DIR)/eco.sum: $(ROUTED_DB) FORCE
-	$(call update_stamp,$@,$(ROUTED_DB) $(PNR_SETTINGS) $(STAGE_REPORTS) flow/eco.tcl $(SDC_FILES),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call update_stamp,$@,$(ROUTED_DB) $(PNR_SETTINGS) $(STAGE_REPORTS) flow/eco.tcl flow/repair.tcl $(SDC_FILES),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 # Report the routed database, repair it in func and shift mode, route it, then report it again
 # The detailed router's rounds follow ROUTE_ITERATIONS, as in detailed routing.

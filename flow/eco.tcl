@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set_thread_count $threads
 
 # Choose the step
@@ -204,115 +205,33 @@ if {$mode eq "func"} {
 
 # Upsize the drivers of clock nets whose edges are slow at the typical corner
 # Sign-off bars a clock-pin slew over 60 ps at TT. The tree builder sizes its buffers on
-# placement estimates, and the routed wires leave a few leaf nets just over the bar. A driver
-# whose slowest sink edge at TT is within the margin of the bar takes the next size of its
-# family, and one over the bar the largest; a driver that is already the largest of its
-# family is reported.
+# placement estimates, and the routed wires can leave a leaf net just over the bar
+# (upsize_slow_clock_drivers). A register far from its leaf buffer gets a buffer of its own
+# before global routing instead (isolate_far_clock_sinks), since a larger driver gains little
+# there. Only a driver with a sink over the bar changes, so that a database that passes is kept.
 if {$mode eq "func"} {
-  set clock_slew_limit 60.0
-  set clock_slew_margin 6.0
-  set clock_families {
-    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-  }
-  set upsized_clock_drivers 0
-  set largest_clock_drivers 0
-  set clock_driver_slew [dict create]
-  set clock_pins [all_registers -clock_pins]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match ICG* [$master getName]] || [$master isBlock]} {
-      foreach iterm [$inst getITerms] {
-        set pin_name [[$iterm getMTerm] getName]
-        if {$pin_name in {CLK clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-          set pin [sta::find_pin "[$inst getName]/$pin_name"]
-          if {$pin eq "NULL"} {
-            error "clock pin [$inst getName]/$pin_name is not in the timing graph"
-          }
-          lappend clock_pins $pin
-        }
-      }
-    }
-  }
-  foreach pin $clock_pins {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} {
-      continue
-    }
-    set driver [[$db_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    sta::redirect_string_begin
-    report_slews -corner TT $pin
-    set line [sta::redirect_string_end]
-    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $line -> rise fall]} {
-      error "unread slew line for [get_full_name $pin]: $line"
-    }
-    set slew [expr {max($rise, $fall)}]
-    set inst [$driver getInst]
-    if {$slew > $clock_slew_limit - $clock_slew_margin &&
-        (![dict exists $clock_driver_slew $inst] || [dict get $clock_driver_slew $inst] < $slew)} {
-      dict set clock_driver_slew $inst $slew
-    }
-  }
-  dict for {inst slew} $clock_driver_slew {
-    set master [[$inst getMaster] getName]
-    set larger ""
-    foreach family $clock_families {
-      set index [lsearch -exact $family $master]
-      if {$index >= 0 && $index + 1 < [llength $family]} {
-        set larger [lindex $family [expr {$slew > $clock_slew_limit ? "end" : $index + 1}]]
-      }
-    }
-    if {$larger eq ""} {
-      puts [format "clock driver %s (%s) is the largest of its family, slowest sink edge %.1f ps at TT" \
-        [$inst getName] $master $slew]
-      incr largest_clock_drivers
-      continue
-    }
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
-    puts [format "clock driver %s from %s to %s, slowest sink edge %.1f ps at TT" [$inst getName] $master $larger $slew]
-    incr upsized_clock_drivers
-  }
+  lassign [upsize_slow_clock_drivers TT 60.0 0.0] upsized_clock_drivers largest_clock_drivers
   puts $summary [format "%-5s clock edges: %d drivers upsized, %d already the largest" \
     $mode $upsized_clock_drivers $largest_clock_drivers]
 }
 
 # Leave the endpoints that fail setup out of the setup check during hold repair
-# The repair undoes a delay cell only when it lowers the worst setup slack, which a path that
-# already fails by more keeps from happening. On the global-route database of r07, delay
-# cells on shared nets so broke setup at over a thousand passing endpoints. Without the failing
-# endpoints, the worst slack that the repair watches is that of the passing ones.
-set failing {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  lappend failing [get_property $path endpoint]
-}
-if {[llength $failing]} {
-  set_false_path -setup -to $failing
-}
+# (exclude_failing_setup). On the global-route database of r07, delay cells on shared nets so
+# broke setup at over a thousand passing endpoints.
+set failing [exclude_failing_setup]
 
 # Repair hold at every corner with the delay cells alone
 # The margin is small, because the wires are extracted with the rules that sign-off uses. It
 # covers the changed nets, which are timed on global routes until they are routed in detail,
 # and the neighbours that the router moves. A larger one would take delay cells from the 8%
 # area budget.
+# Hold is repaired only where it fails, so that a database that passes is kept.
 if {$mode eq "shift"} {
-  set stream [open [stage_file 7_eco_protected_nets.txt]]
-  set protected {}
-  foreach name [split [string trim [read $stream]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "protected net $name is not in [file tail $input_db]"
-    }
-    if {![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend protected $net
-    }
-  }
-  close $stream
+  set protected [protect_nets [stage_file 7_eco_protected_nets.txt]]
 }
-repair_hold_with_delay_cells 5
+if {[sta::worst_slack -min] < 0} {
+  repair_hold_with_delay_cells 5
+}
 if {[llength $failing]} {
   unset_path_exceptions -setup -to $failing
 }
@@ -398,32 +317,25 @@ puts $summary [format "%-5s global route: %d nets to route in detail" $mode [lle
 
 if {$mode eq "func"} {
   # List the nets of func paths with little setup slack for the shift repair to leave alone
-  # A delay cell that mends a shift hold miss slows every func path through its net, and the
-  # shift session times no func path. A delay cell takes up to about 120 ps at SS.
   set protected_slack 150
-  set protected [dict create]
-  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    if {[get_property $pin slack_max] < $protected_slack} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net ne "NULL"} {
-        dict set protected [$net getName] 1
-      }
-    }
-  }
-  foreach port [all_inputs] {
-    if {[get_property $port slack_max] < $protected_slack} {
-      dict set protected [[[sta::sta_to_db_port $port] getNet] getName] 1
-    }
-  }
-  set stream [open [stage_file 7_eco_protected_nets.txt] w]
-  puts $stream [join [dict keys $protected] \n]
-  close $stream
+  set protected [write_protected_nets [stage_file 7_eco_protected_nets.txt] $protected_slack]
   puts $summary [format "%-5s protection: %d nets on func paths with less than %d ps of setup slack" \
-    $mode [dict size $protected] $protected_slack]
+    $mode $protected $protected_slack]
 
   puts $summary [format "%s: %d s" $step [expr {[clock seconds] - $start}]]
   close $summary
   write_db [stage_file 7_eco_func.odb]
+  exit
+}
+
+# Keep the routed database when the repairs changed nothing
+# The detailed router routes the whole block again in each round, however few nets changed,
+# so a repair that found nothing to mend routes nothing.
+if {[llength [unrouted_nets]] == 0} {
+  puts $summary "detailed route: not run, no net lost its wires"
+  puts $summary [format "%s: %d s" $step [expr {[clock seconds] - $start}]]
+  close $summary
+  write_db [stage_file 7_eco_repaired.odb]
   exit
 }
 

@@ -34,14 +34,20 @@ $(HOLD_DB): $(STAMP_DIR)/hold.sum
 
 hold: $(HOLD_DB)
 
-# Global routing, with timing repair where it fails
+# Global routing, with timing repair in func mode, then hold repair in shift mode
+# The stage's result is written only by its second session, so that a failed run never
+# passes for a finished one.
 $(STAMP_DIR)/grt.sum: $(HOLD_DB) FORCE
-	$(call update_stamp,$@,$(HOLD_DB) $(PNR_SETTINGS) $(STAGE_REPORTS) flow/route.tcl constraints/txc_func.sdc,)
+	$(call update_stamp,$@,$(HOLD_DB) $(PNR_SETTINGS) $(STAGE_REPORTS) flow/route.tcl flow/repair.tcl $(SDC_FILES),)
 
 $(GRT_DB): $(STAMP_DIR)/grt.sum
+	@rm -f $@ $(BUILD_DIR)/6_grt_func.odb
 	$(call run_logged,$(LOG_DIR)/6_grt.log,env ROUTE_STEP=global $(OPENROAD_RUN) flow/route.tcl)
 	@cat $(REPORT_DIR)/global_route.rpt
 	@sed -n '1,/^$$/p' $(REPORT_DIR)/grt_timing.rpt
+	$(call run_logged,$(LOG_DIR)/6_grt_shift.log,env ROUTE_STEP=shift $(OPENROAD_RUN) flow/route.tcl)
+	@cat $(REPORT_DIR)/shift_route.rpt
+	@sed -n '1,/^$$/p' $(REPORT_DIR)/grt_shift_timing.rpt
 
 grt: $(GRT_DB)
 

@@ -3,22 +3,24 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set_thread_count $threads
 
-# Choose the step: global routes the built tree, detail routes the global result
+# Choose the step: global routes the built tree and repairs it in func mode, shift repairs
+# hold in shift mode on the global routes, and detail routes the result
 set step global
 if {[info exists ::env(ROUTE_STEP)]} {
   set step $::env(ROUTE_STEP)
 }
-if {$step ni {global detail}} {
-  error "ROUTE_STEP must be global or detail, not $step"
+set inputs {global 5_hold.odb shift 6_grt_func.odb detail 6_grt.odb}
+if {![dict exists $inputs $step]} {
+  error "ROUTE_STEP must be one of [dict keys $inputs], not $step"
 }
-set input_db [expr {$step eq "global" ? "5_hold.odb" : "6_grt.odb"}]
 
-read_views {SS FF}
-read_db [stage_file $input_db]
+read_views [expr {$step eq "detail" ? {SS FF} : $corners}]
+read_db [stage_file [dict get $inputs $step]]
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc [expr {$step eq "shift" ? $sdc_shift : $sdc_func}]
 source [file join $kit_dir setRC.tcl]
 apply_dont_use {R L}
 
@@ -31,10 +33,40 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
+# Repair settings of the global and shift steps
+# The hold margin covers the difference between global-route and extracted wires; the macro
+# clock pins take an allowance on top (raise_macro_hold_uncertainty). The hold uncertainties
+# are those of the two SDC files. Func nets with less setup slack than protected_slack are
+# left alone in the shift step.
+set hold_margin 8
+set macro_hold_allowance 20
+set func_hold_uncertainty 10
+set shift_hold_uncertainty 10
+set protected_slack 150
+
 set start [clock seconds]
 set summary [open [file join $reports_dir ${step}_route.rpt] w]
 
 if {$step eq "global"} {
+  # Give far registers of slow clock nets a buffer of their own (isolate_far_clock_sinks)
+  # Sign-off bars a clock-pin slew over 60 ps at TT. The placement estimate, with clock wires
+  # on M5 as in the tree stage, put r14's worst pin (64.8 ps once routed) at 55.9 ps, so the
+  # bar lies below that. The buffers come before global routing, which then routes their nets.
+  set clock_slew_bar 50.0
+  set far_sink_distance 30.0
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set isolated [isolate_far_clock_sinks TT $clock_slew_bar $far_sink_distance]
+  if {$isolated} {
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    # Estimate every net again, since the nets changed outside the resizer
+    estimate_parasitics -placement
+  }
+  puts $summary [format "clock sinks over %.0f um from the driver of a net with edges over %.0f ps at TT: %d given a buffer" \
+    $far_sink_distance $clock_slew_bar $isolated]
+
   # Route globally
   set congestion_file [file join $reports_dir congestion.rpt]
   file delete -force $congestion_file
@@ -65,9 +97,7 @@ if {$step eq "global"} {
   # Repair only a route without overflow and with few failing endpoints
   # Incremental global routing ends with GRT-0232 on any overflow, even with -allow_congestion.
   # Repair at this stage took hours on the 4,208 failing endpoints of r04 and left the cause
-  # in place, so a larger count is left for an earlier stage to fix. Hold repair uses the delay
-  # cells alone, with a smaller margin than after the tree, because global-route parasitics
-  # are close to the routed ones.
+  # in place, so a larger count is left for an earlier stage to fix.
   set failing_endpoints [llength [find_timing_paths -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]]
   puts $summary [format "failing setup endpoints: %d" $failing_endpoints]
@@ -76,15 +106,28 @@ if {$step eq "global"} {
     puts $summary "no repair: the global route has overflow"
   } elseif {$failing_endpoints > $repair_limit} {
     puts $summary [format "no repair: more than %d failing setup endpoints" $repair_limit]
-  } elseif {$setup_wns < 0 || $hold_wns < 0} {
+  } else {
     global_route -start_incremental
+
+    # Repair slew, capacitance and fanout, then setup with a margin
+    # On r14, three paths that passed here missed setup by up to 4.1 ps once extracted.
     repair_design -verbose
-    if {$setup_wns < 0} {
-      repair_timing -setup -verbose
+    set setup_margin 10
+    repair_timing -setup -setup_margin $setup_margin -verbose
+
+    # Repair hold with the delay cells alone, the macro clock pins with an allowance
+    # On r14, the worst extracted hold slack outside the macros was 1.1 ps below zero at
+    # endpoints that passed here.
+    set failing [exclude_failing_setup]
+    set macro_pins [raise_macro_hold_uncertainty $func_hold_uncertainty $macro_hold_allowance]
+    repair_hold_with_delay_cells $hold_margin
+    if {[llength $failing]} {
+      unset_path_exceptions -setup -to $failing
     }
-    if {$hold_wns < 0} {
-      repair_hold_with_delay_cells 5
-    }
+    unset_clock_uncertainty -hold $macro_pins
+    puts $summary [format "hold repair: margin %d ps, %d macro clock pins with %d ps more" \
+      $hold_margin [llength $macro_pins] $macro_hold_allowance]
+
     detailed_placement
     check_placement -verbose
     global_connect
@@ -94,12 +137,48 @@ if {$step eq "global"} {
       [sta::worst_slack -max] [sta::worst_slack -min]]
   }
 
-  write_db [stage_file 6_grt.odb]
+  set protected [write_protected_nets [stage_file 6_grt_protected_nets.txt] $protected_slack]
+  puts $summary [format "nets on func paths with less than %d ps of setup slack: %d" $protected_slack $protected]
+  write_db [stage_file 6_grt_func.odb]
 
   report_clock_trees [file join $reports_dir grt_clock_SS.rpt] \
     "Clock trees after global routing, SS corner, global-route parasitics" SS
   report_stage_timing [file join $reports_dir grt_timing.rpt] \
-    "Timing after global routing, func constraints, SS and FF corners, global-route parasitics"
+    "Timing after global routing, func constraints, SS, TT and FF corners, global-route parasitics"
+  close $summary
+} elseif {$step eq "shift"} {
+  # Repair hold in shift mode on the global routes
+  # scan_enable is freed as in the hold stage, since OpenSTA passes no clock edge through a
+  # clock gate whose SE is held at 1. The nets of func paths with little setup slack are
+  # left alone.
+  unset_case_analysis [get_ports scan_enable]
+  estimate_parasitics -global_routing
+  puts $summary [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  global_route -start_incremental -allow_congestion
+  set protected [protect_nets [stage_file 6_grt_protected_nets.txt]]
+  set failing [exclude_failing_setup]
+  set macro_pins [raise_macro_hold_uncertainty $shift_hold_uncertainty $macro_hold_allowance]
+  repair_hold_with_delay_cells $hold_margin
+  if {[llength $failing]} {
+    unset_path_exceptions -setup -to $failing
+  }
+  unset_clock_uncertainty -hold $macro_pins
+  foreach net $protected {
+    $net setDoNotTouch 0
+  }
+  puts $summary [format "hold repair: margin %d ps, %d macro clock pins with %d ps more, %d nets left alone" \
+    $hold_margin [llength $macro_pins] $macro_hold_allowance [llength $protected]]
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  puts $summary [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  write_db [stage_file 6_grt.odb]
+  report_stage_timing [file join $reports_dir grt_shift_timing.rpt] \
+    "Timing after global routing, shift constraints with scan_enable free, SS, TT and FF corners, global-route parasitics"
   close $summary
 } else {
   # Route in detail

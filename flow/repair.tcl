@@ -1,0 +1,221 @@
+# Repairs shared by global routing and the repair on the routed database
+
+# Clock cell families, smallest first, for upsizing a clock driver
+set clock_families {
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+
+# Buffer that drives a far clock sink on its own
+set clock_sink_buffer BUFx4_ASAP7_75t_L
+
+# Return the clock pins of the registers and clock gates, and of the macros when asked
+proc clock_sink_pins {{with_macros 1}} {
+  set pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set is_gate [string match ICG* [$master getName]]
+    if {!$is_gate && !([$master isBlock] && $with_macros)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name in {CLK clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        set pin [sta::find_pin "[$inst getName]/$pin_name"]
+        if {$pin eq "NULL"} {
+          error "clock pin [$inst getName]/$pin_name is not in the timing graph"
+        }
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Return the slower of a pin's rising and falling edge at a corner, in ps
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set line [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $line -> rise fall]} {
+    error "unread slew line for [get_full_name $pin]: $line"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Return a dictionary from each clock net with a sink edge over the bar at a corner to its
+# slowest sink edge
+proc slow_clock_nets {pins corner bar} {
+  set slow [dict create]
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set slew [pin_slew $pin $corner]
+    set net [$db_pin getNet]
+    if {$slew > $bar && (![dict exists $slow $net] || [dict get $slow $net] < $slew)} {
+      dict set slow $net $slew
+    }
+  }
+  return $slow
+}
+
+# Upsize the drivers of clock nets whose slowest sink edge is within the margin of the limit
+# A driver takes the next size of its family, or the largest when its sink is over the limit;
+# one that is already the largest is reported. Returns the counts of both.
+proc upsize_slow_clock_drivers {corner limit margin} {
+  set upsized 0
+  set largest 0
+  dict for {net slew} [slow_clock_nets [clock_sink_pins] $corner [expr {$limit - $margin}]] {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    foreach family $::clock_families {
+      set index [lsearch -exact $family $master]
+      if {$index >= 0 && $index + 1 < [llength $family]} {
+        set larger [lindex $family [expr {$slew > $limit ? "end" : $index + 1}]]
+      }
+    }
+    if {$larger eq ""} {
+      puts [format "clock driver %s (%s) is the largest of its family, slowest sink edge %.1f ps at %s" \
+        [$inst getName] $master $slew $corner]
+      incr largest
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+    puts [format "clock driver %s from %s to %s, slowest sink edge %.1f ps at %s" \
+      [$inst getName] $master $larger $slew $corner]
+    incr upsized
+  }
+  return [list $upsized $largest]
+}
+
+# Give each far register of a slow clock net a buffer of its own
+# The tree builder's clusters can hold a register far from the rest: on r14, one tap-tree leaf
+# drove 18 registers within 15 um of its buffer and one 67 um away, whose edge was 64.8 ps
+# at TT once routed, and a larger driver took it only to 62.1 ps. A register farther than
+# the distance from the driver of a net with a sink edge over the bar gets a buffer beside
+# it, which the net drives. Macro clock pins keep their nets. Returns the number of
+# registers so given a buffer.
+proc isolate_far_clock_sinks {corner bar distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::clock_sink_buffer]
+  set isolated 0
+  dict for {net slew} [slow_clock_nets [clock_sink_pins 0] $corner $bar] {
+    set driver_box [[[$net getFirstOutput] getInst] getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$length > $distance} {
+        lappend far [list $iterm $x $y $length]
+      }
+    }
+    foreach entry $far {
+      lassign $entry iterm x y length
+      set name "clkfar_${isolated}"
+      set buffer [odb::dbInst_create $block $master $name]
+      set sink_net [odb::dbNet_create $block "${name}_net"]
+      $sink_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect $sink_net
+      [$buffer findITerm Y] connect $sink_net
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      puts [format "clock sink %s/%s on %s, %.1f um from its driver, now on %s (net edge %.1f ps at %s)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $length $name $slew $corner]
+      incr isolated
+    }
+  }
+  return $isolated
+}
+
+# Raise the hold uncertainty at the macro clock pins for a repair on estimated wires
+# On r14's routed database, the extracted hold slack into the table ways' write data was up to
+# 15 ps below the global-route estimate of the same paths, where the clock reaches the macro
+# by a long leaf wire. The pins take the mode's hold uncertainty plus the allowance, which
+# replaces the clock's own at those pins. Returns the pins, for unset_clock_uncertainty.
+proc raise_macro_hold_uncertainty {uncertainty allowance} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $allowance}] $pins
+  return $pins
+}
+
+# Leave the endpoints that fail setup out of the setup check, and return them
+# Hold repair undoes a delay cell only when it lowers the worst setup slack, which a path that
+# already fails by more keeps from happening. Without the failing endpoints, the worst slack
+# that the repair watches is that of the passing ones.
+proc exclude_failing_setup {} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    lappend failing [get_property $path endpoint]
+  }
+  if {[llength $failing]} {
+    set_false_path -setup -to $failing
+  }
+  return $failing
+}
+
+# Write the nets of func paths with less setup slack than given, for a shift repair to leave alone
+# A delay cell that mends a shift hold miss slows every func path through its net, and a
+# shift session times no func path. A delay cell takes up to about 120 ps at SS.
+proc write_protected_nets {file slack} {
+  set protected [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[get_property $pin slack_max] < $slack} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set protected [$net getName] 1
+      }
+    }
+  }
+  foreach port [all_inputs] {
+    if {[get_property $port slack_max] < $slack} {
+      dict set protected [[[sta::sta_to_db_port $port] getNet] getName] 1
+    }
+  }
+  set stream [open $file w]
+  puts $stream [join [dict keys $protected] \n]
+  close $stream
+  return [dict size $protected]
+}
+
+# Mark the listed nets as not to be touched, and return those that were not marked before
+proc protect_nets {file} {
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set protected {}
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "protected net $name is not in the database"
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+  close $stream
+  return $protected
+}
