@@ -10,8 +10,16 @@ set clock_families {
 set clock_sink_buffer BUFx4_ASAP7_75t_L
 
 # Return the clock pins of the registers and clock gates, and of the macros when asked
+# OpenSTA counts a macro with timing checks among the registers, so its clock pins are
+# taken out when they are not asked for.
 proc clock_sink_pins {{with_macros 1}} {
-  set pins [all_registers -clock_pins]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$with_macros || $db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set is_gate [string match ICG* [$master getName]]
@@ -63,11 +71,14 @@ proc slow_clock_nets {pins corner bar} {
 
 # Upsize the drivers of clock nets whose slowest sink edge is within the margin of the limit
 # A driver takes the next size of its family, or the largest when its sink is over the limit;
-# one that is already the largest is reported. Returns the counts of both.
+# one that is already the largest is reported. Returns the counts of both. The sinks are the
+# registers and clock gates, the pins that sign-off holds to its clock slew bar (12,850 in
+# r14a, the 12,860 clock pins less the ten macros); a macro clock pin is held to its Liberty
+# limit by the electrical check.
 proc upsize_slow_clock_drivers {corner limit margin} {
   set upsized 0
   set largest 0
-  dict for {net slew} [slow_clock_nets [clock_sink_pins] $corner [expr {$limit - $margin}]] {
+  dict for {net slew} [slow_clock_nets [clock_sink_pins 0] $corner [expr {$limit - $margin}]] {
     set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
     set larger ""
