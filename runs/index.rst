@@ -191,6 +191,35 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - as r14
+   * - r16 (``r16_release.rst``)
+     - a3cc127 (stages to 5_hold.odb from r14)
+     - make signoff: global route with far clock sinks buffered and repair with margins, detailed route, ECO (no change), final, GDS, sign-off command, views, own checks
+     - -142.2 at global route before repair, +7.6 after; +19.7 signed off (extracted)
+     - 0
+     - +8.1 at global route; signed off func +4.2 at FF, shift -11.0 at FF (9 endpoints) and -0.7 at TT
+     - 0
+     - 0 router violations after five rounds; drc check passed (258 rules)
+     - 10,646
+   * - r17 (CI)
+     - 0b84449
+     - placement, with the CI checks
+     - +50.0
+     - 0
+     - not reported
+     - not run
+     - not run
+     - as r14
+
+r17 is the CI run of commit ``0b84449`` (repair before detailed routing)
+from a clean clone with an empty HOME, at ``THREADS=2 SIGNOFF_CORES=2``
+beside r16's detailed route: 5 passed, 0 failed, in 44 minutes, with
+core_clk +50.0 ps at placement as in r14 and r15. The later commit
+``a3cc127`` changes only the ECO stage's choice of clock pins, which CI does
+not run.
+
+r16: see ``r16_release.rst``. Its sign-off run ended with SIGNOFF FAIL only
+on the two pending rows (clocks, record) that it closed, now removed; slack
+stays open on shift-mode hold. It wrote ``runs/signoff.csv``.
 
 r15 is the CI run of commit ``7d12f7c`` (the AHB refusal fix) from a clean
 clone with an empty HOME, at ``THREADS=2 SIGNOFF_CORES=2`` beside r14's

@@ -10,7 +10,7 @@ forwarding latency to the trace writer. It is one flat level in ASAP7 at a
 table ways, taken from SystemVerilog RTL through an own Yosys and OpenROAD
 flow driven by make.
 
-![Final layout with filler cells, run r14a](runs/r14_layout.png)
+![Final layout with filler cells, run r16](runs/r16_layout.png)
 
 The block is **not signed off**. The RTL was frozen at commit `47ce3b7`,
 with the outline that it gives (170.640 x 142.290 um) fixed in
@@ -18,39 +18,52 @@ with the outline that it gives (170.640 x 142.290 um) fixed in
 `3cf7b6d` registers the table's set-state read in each group of 16 sets (run
 r07's timing, doc/design_review.rst F3), and commit `b0d994d` counts the AHB
 slave's refusal mark only while hresetn is high (the gate-level runs of r12).
-Run r14 built commit `7d12f7c` from an empty build folder to a detailed
-route with no violations; r14a took that routed database through the final
-stage, the GDS, the sign-off command and the own checks, without repair
-after routing (runs/r14_release.rst). The sign-off command ended r14a with
-SIGNOFF FAIL only because five rows of `signoff/pending` (routing, DRC, LVS,
-slew and load, gate-level runs) had nothing left to hold open; those rows
-are gone, and every other check passed except three that stay open: setup
-misses by 4.1 ps and hold by 15.0 ps, one clock pin's edge is 64.8 ps
-against 60 ps at TT, and the run is not recorded. The ECO stage
-(`make eco`), which repairs the last hold and clock-edge misses on the
-routed database, is in the flow but has not
-finished in any run: its detailed routing routes the whole block again and
-was stopped. The figures below come from r14 and r14a, at commit `7d12f7c`'s
-flow, and name their stage.
+
+Run r16 is `make signoff` at commit `a3cc127`, to GDS, the sign-off command,
+the hand-off views and the own checks, in the build folder of r14, a clean
+clone of `7d12f7c` whose stages up to the shift-mode hold repair have
+unchanged inputs and were not run again (runs/r16_release.rst). Global
+routing now buffers far registers of slow clock leaves and repairs setup and
+hold with margins, so the routed database needed no repair after routing.
+Every check of the sign-off command passed except one: **hold in shift mode
+misses by 11.0 ps at FF (9 endpoints) and 0.7 ps at TT (1)**, from the input
+pair_ready into the output queue. The run ended with SIGNOFF FAIL, because
+the pending rows of clock slew and of the record had nothing left to hold
+open; those rows are removed, so the same run now reads SIGNOFF OPEN on slack
+alone. Its figures are in `runs/signoff.csv`, written by that run
+(`--record`). Of the own checks, the core_clk tree misses insertion and skew.
+The figures below come from r16 and name their stage.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, func and shift | met | func -4.1 ps at SS (3 endpoints, merge slot to merge record), +103.8 at TT, +99.3 at FF; shift +360.7 ps at SS (sign-off, extracted) | r14a |
-| hold at SS, TT and FF, func and shift | met | func +27.2 / +14.0 / -15.0 ps at SS / TT / FF (17 endpoints at FF), shift +20.0 / +2.1 / -15.0 ps (23 at FF), table way write data into its macro; no repair after routing | r14a |
-| hold buffers | at most 8% of cell area | 6.18% (6,422 delay cells, 655.3 um2), own check on the final database | r14a |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 376.3 to 479.4 ps at SS, 292.9 to 377.7 at TT, 245.2 to 320.5 at FF, extracted from the detailed routes (three attempts in r04 and r06 missed) | r14a |
-| skew of every tree | at most 80 ps at SS, TT and FF | core_clk 103.0 ps at SS, 84.8 TT, 75.3 FF; tap_a_clk 36.1, tap_b_clk 36.0, hclk 6.2 at SS | r14a |
-| starting utilization, aspect | 53%, 1.2:1 | 53.32%, 1.199:1 | r14 |
-| SLVT share | at most 32% of cells | 0% (SLVT is kept out of repair), own check on the final database | r14a |
-| routing layers | M1 to M7, M8 and M9 power only | M2 to M7 signal wire, 622 um on M7; the routing check passes | r14a |
-| static IR drop | at most 3% per rail | 1.23% (8.6 mV), an estimate on the typical SRAM views | r14a |
-| record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r14a |
-| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r14a, test=workload |
-| size | about 50,000 placed instances (estimate) | 60,890 synthesized cells at `PREFETCH_DEPTH` 2; 69,784 logic cells, 3,379 taps and ten macros in the final database | r14 |
+| setup at SS, TT and FF, func and shift | met | func +19.7 / +104.9 / +98.4 ps at SS / TT / FF; shift +361.6 / +470.3 / +535.0 ps (sign-off, extracted) | r16 |
+| hold at SS, TT and FF, func and shift | met | func +32.6 / +18.2 / +4.2 ps; shift +22.1 / **-0.7** / **-11.0** ps at SS / TT / FF (1 and 9 endpoints, pair_ready into the output queue) | r16 |
+| clock edges | at most 60 ps at TT | 47.6 ps, 0 of 12,850 clock pins over (sign-off, both modes) | r16 |
+| hold buffers | at most 8% of cell area | 6.45% (6,727 delay cells, 686.5 um2), own check on the final database | r16 |
+| core_clk insertion | at most 350 ps at SS, TT and FF | 378.4 to 472.4 ps at SS, 294.5 to 371.8 at TT, 246.4 to 314.9 at FF, extracted from the detailed routes (three attempts in r04 and r06 missed) | r16 |
+| skew of every tree | at most 80 ps at SS, TT and FF | core_clk 94.0 ps at SS, 77.3 TT, 68.5 FF; tap_a_clk 76.6, tap_b_clk 76.4, hclk 6.3 at SS | r16 |
+| starting utilization, aspect | 53%, 1.2:1 | 53.32%, 1.199:1 | r16 (floorplan of r14) |
+| SLVT share | at most 32% of cells | 0% (SLVT is kept out of repair), own check on the final database | r16 |
+| routing layers | M1 to M7, M8 and M9 power only | M2 to M7 signal wire, 362 um on M7; the routing check passes | r16 |
+| static IR drop | at most 3% per rail | 1.23% (8.6 mV), an estimate on the typical SRAM views | r16 |
+| record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r16 |
+| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r16, test=workload |
+| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 (sign-off count); 70,185 logic cells, 3,379 taps and ten macros in the final database | r16 |
 
 Open items stand in `signoff/pending`, each with its figure and reason. The
 testbench and the project's own checks have these known weaknesses:
 
+- Hold in shift mode misses at sign-off (-11.0 ps at FF) where the flow's
+  own shift timing read +4.2 ps: the shift SDC's port-budget reference
+  (`at_mean_arrival`) is chosen without the registers behind clock gates in
+  the flow's OpenSTA sessions, whose gates pass no edge with SE held at 1,
+  and with them at sign-off, 20 to 27 ps earlier at FF
+  (runs/r16_release.rst). The flow's shift repair does not yet allow for it.
+- The two registers that global routing gives a clock buffer of their own
+  (u_front.g_port[3].u_write.dw1[23] and g_port[4].u_write.capture_timestamp[0])
+  are clocked about 70 ps after their trees' port-register mean (port skew
+  70.1 and 68.4 ps against 100) and set the tap trees' skew at 76.6 and 76.4
+  ps against 80 at SS. core_clk's port skew is 45.2 ps against 50.
 - Three mutants survive. The table way's memory enable stuck at 1 shows only
   as idle reads at the memory pins, which no output can see. The load enable
   of the table's apply registers stuck at 1 changes nothing, since those
@@ -104,7 +117,8 @@ endpoints, macros, supplies), runs `signoff run --early` on it, and holds it
 to the floorplan and scan targets with `scripts/check_floorplan`. `.ci/run`
 installs what is missing and calls it. A run from a clean checkout took 25
 minutes, 17 of them in placement, on an otherwise idle machine (r08), and
-36 minutes beside a detailed route on commit `9ffb197` (r13).
+36 minutes beside a detailed route on commit `9ffb197` (r13), and 44
+minutes beside one on commit `0b84449` (r17).
 
 `make signoff` builds every stage to GDS, runs `signoff run
 signoff/txc.toml`, builds the hand-off views, and then runs the project's
@@ -117,10 +131,14 @@ FF, record-to-pair latency). Each own check writes its verdict line to
 failing on a bad input made at run time. Only `SIGNOFF PASS` with every own
 check passing is signed off. The run takes hours: in r14, 12 threads took
 about 45 minutes to global routing and 113 minutes for detailed routing (five
-rounds to no violations); the ECO stage's detailed routing routes the whole
-block again (its first round took 35 minutes, and it has not finished);
-r14a's sign-off command took 109 minutes at `-j 3`. `ROUTE_ITERATIONS` (default 24) bounds the detailed router's
-rounds, in detailed routing and in the ECO stage.
+rounds to no violations); in r16 global routing with its repairs took 16
+minutes, detailed routing 134 (beside a CI run), and the ECO stage, which
+found nothing to repair, 19; its sign-off command took 35 minutes at
+`-j 6`. When the ECO stage does repair, its detailed
+routing routes the whole block again (r14: 35 minutes for the first round;
+that run was stopped). `ROUTE_ITERATIONS` (default 24) bounds the detailed
+router's rounds, in detailed routing and in the ECO stage.
+`SIGNOFF_FLAGS=--record` makes the sign-off run write `runs/signoff.csv`.
 
 Other targets:
 
@@ -129,8 +147,8 @@ Other targets:
 | `make synth` | `build/txc/1_synth.v` and its cell report |
 | `make floorplan`, `make pdn`, `make place` | `build/txc/2_floorplan.odb`, `3_pdn.odb`, `4_place.odb` with reports in `build/txc/reports/` |
 | `make cts`, `make hold` | `5_cts.odb` (trees, setup repair, func-mode hold repair at SS, TT and FF, one clock report per corner), `5_hold.odb` (shift-mode hold repair) |
-| `make grt`, `make route` | `6_grt.odb` (global routes, hold repair), `7_route.odb` (detailed routes) |
-| `make eco` | `7_eco.odb`: the routed database extracted and reported in both modes, repaired in func mode (slew, small setup misses, slow clock edges at TT, hold at SS, TT and FF) and in shift mode (hold), the changed nets routed again, then extracted and reported again (`build/txc/reports/eco.rpt`) |
+| `make grt`, `make route` | `6_grt.odb` (a buffer for each far register of a slow clock leaf, global routes, func-mode repair of slew, setup with a 10 ps margin and hold with 8 ps and 20 ps more at the macro clock pins, then shift-mode hold repair), `7_route.odb` (detailed routes) |
+| `make eco` | `7_eco.odb`: the routed database extracted and reported in both modes, repaired only where it fails, in func mode (slew, small setup misses, register and clock-gate clock edges over 60 ps at TT, hold at SS, TT and FF) and in shift mode (hold), the changed nets routed again, then extracted and reported again (`build/txc/reports/eco.rpt`); with nothing to repair it routes nothing |
 | `make final`, `make gds`, `make views` | `8_final.odb` and `8_final.def` with filler cells, `final.gds`, and the hand-off views in `build/txc/views/`: LEF abstract, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
 | `make scan-shift`, `make four-state`, `make own-measures` | the project's own checks, each also as `NAME-fault` |
 | `make picture` | `build/txc/reports/layout.png` |
