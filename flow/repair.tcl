@@ -230,3 +230,29 @@ proc protect_nets {file} {
   close $stream
   return $protected
 }
+
+# Take the given allowance off the minimum input delay of the shift-mode inputs, for a repair
+# The shift SDC places its port budgets at the clock pin that at_mean_arrival picks. In the
+# flow's sessions a clock gate whose SE is held at 1 passes no clock edge, so the registers
+# behind gates take no part in that choice; sign-off clocks them. On r16's final database
+# sign-off's reference lay 20 to 27 ps earlier at FF than the flow's, and hold from pair_ready
+# missed by 11.0 ps there while the flow read +4.2 ps. The reference is the SDC's own, taken
+# by at_mean_arrival before parasitics are estimated and before scan_enable is freed, as the
+# SDC took it. The inputs are those that the shift SDC constrains. Returns the inputs, for
+# restore_shift_input_min_delay.
+proc lower_shift_input_min_delay {reference allowance} {
+  set held {core_clk tap_a_clk tap_b_clk hclk scan_clk scan_mode scan_enable}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $held} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay {*}$reference -min [expr {-$allowance}] $inputs
+  return $inputs
+}
+
+# Give the shift-mode inputs back the SDC's minimum input delay of 0
+proc restore_shift_input_min_delay {reference inputs} {
+  set_input_delay {*}$reference -min 0 $inputs
+}

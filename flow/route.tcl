@@ -42,6 +42,8 @@ set hold_margin 8
 set macro_hold_allowance 20
 set func_hold_uncertainty 10
 set shift_hold_uncertainty 10
+# Allowance on the shift-mode inputs' minimum delay (lower_shift_input_min_delay)
+set shift_input_allowance 30
 set protected_slack 150
 
 set start [clock seconds]
@@ -151,6 +153,7 @@ if {$step eq "global"} {
   # scan_enable is freed as in the hold stage, since OpenSTA passes no clock edge through a
   # clock gate whose SE is held at 1. The nets of func paths with little setup slack are
   # left alone.
+  set shift_reference [at_mean_arrival scan_clk]
   unset_case_analysis [get_ports scan_enable]
   estimate_parasitics -global_routing
   puts $summary [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
@@ -159,7 +162,9 @@ if {$step eq "global"} {
   set protected [protect_nets [stage_file 6_grt_protected_nets.txt]]
   set failing [exclude_failing_setup]
   set macro_pins [raise_macro_hold_uncertainty $shift_hold_uncertainty $macro_hold_allowance]
+  set shift_inputs [lower_shift_input_min_delay $shift_reference $shift_input_allowance]
   repair_hold_with_delay_cells $hold_margin
+  restore_shift_input_min_delay $shift_reference $shift_inputs
   if {[llength $failing]} {
     unset_path_exceptions -setup -to $failing
   }
@@ -167,8 +172,8 @@ if {$step eq "global"} {
   foreach net $protected {
     $net setDoNotTouch 0
   }
-  puts $summary [format "hold repair: margin %d ps, %d macro clock pins with %d ps more, %d nets left alone" \
-    $hold_margin [llength $macro_pins] $macro_hold_allowance [llength $protected]]
+  puts $summary [format "hold repair: margin %d ps, %d macro clock pins with %d ps more, inputs %d ps earlier, %d nets left alone" \
+    $hold_margin [llength $macro_pins] $macro_hold_allowance $shift_input_allowance [llength $protected]]
   detailed_placement
   check_placement -verbose
   global_connect

@@ -58,7 +58,12 @@ testbench and the project's own checks have these known weaknesses:
   (`at_mean_arrival`) is chosen without the registers behind clock gates in
   the flow's OpenSTA sessions, whose gates pass no edge with SE held at 1,
   and with them at sign-off, 20 to 27 ps earlier at FF
-  (runs/r16_release.rst). The flow's shift repair does not yet allow for it.
+  (runs/r16_release.rst). Since commit `dd_HEAD_dd`, the shift-mode hold
+  repair at global routing takes 30 ps off the shift inputs' minimum delay,
+  from the SDC's own reference. On r16's global-route database it found 13
+  endpoints and left three (u_back.u_output_queue.count[1] -15.0 ps,
+  read_pointer[0] -6.1 and [1] -2.7 ps under the allowance, RSZ-0064) on
+  nets that the step leaves alone for func setup; no routed run has it yet.
 - The two registers that global routing gives a clock buffer of their own
   (u_front.g_port[3].u_write.dw1[23] and g_port[4].u_write.capture_timestamp[0])
   are clocked about 70 ps after their trees' port-register mean (port skew
