@@ -58,7 +58,7 @@ testbench and the project's own checks have these known weaknesses:
   (`at_mean_arrival`) is chosen without the registers behind clock gates in
   the flow's OpenSTA sessions, whose gates pass no edge with SE held at 1,
   and with them at sign-off, 20 to 27 ps earlier at FF
-  (runs/r16_release.rst). Since commit `dd_HEAD_dd`, the shift-mode hold
+  (runs/r16_release.rst). Since commit `68956fe`, the shift-mode hold
   repair at global routing takes 30 ps off the shift inputs' minimum delay,
   from the SDC's own reference. On r16's global-route database it found 13
   endpoints and left three (u_back.u_output_queue.count[1] -15.0 ps,
