@@ -236,23 +236,16 @@ proc protect_nets {file} {
 # flow's sessions a clock gate whose SE is held at 1 passes no clock edge, so the registers
 # behind gates take no part in that choice; sign-off clocks them. On r16's final database
 # sign-off's reference lay 20 to 27 ps earlier at FF than the flow's, and hold from pair_ready
-# missed by 11.0 ps there while the flow read +4.2 ps. The reference is the SDC's own, taken
-# by at_mean_arrival before parasitics are estimated and before scan_enable is freed, as the
-# SDC took it. The inputs are those that the shift SDC constrains. Returns the inputs, for
-# restore_shift_input_min_delay.
-proc lower_shift_input_min_delay {reference allowance} {
-  set held {core_clk tap_a_clk tap_b_clk hclk scan_clk scan_mode scan_enable}
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni $held} {
-      lappend inputs $port
-    }
+# missed by 11.0 ps there while the flow read +4.2 ps. The reference and the inputs are the
+# SDC's own (scan_outside and shift_inputs of txc_shift.sdc, which read_sdc leaves as globals).
+proc lower_shift_input_min_delay {allowance} {
+  if {![info exists ::scan_outside] || ![info exists ::shift_inputs]} {
+    error "the shift SDC's scan_outside and shift_inputs are not set; read txc_shift.sdc first"
   }
-  set_input_delay {*}$reference -min [expr {-$allowance}] $inputs
-  return $inputs
+  set_input_delay {*}$::scan_outside -min [expr {-$allowance}] $::shift_inputs
 }
 
 # Give the shift-mode inputs back the SDC's minimum input delay of 0
-proc restore_shift_input_min_delay {reference inputs} {
-  set_input_delay {*}$reference -min 0 $inputs
+proc restore_shift_input_min_delay {} {
+  set_input_delay {*}$::scan_outside -min 0 $::shift_inputs
 }

@@ -153,7 +153,6 @@ if {$step eq "global"} {
   # scan_enable is freed as in the hold stage, since OpenSTA passes no clock edge through a
   # clock gate whose SE is held at 1. The nets of func paths with little setup slack are
   # left alone.
-  set shift_reference [at_mean_arrival scan_clk]
   unset_case_analysis [get_ports scan_enable]
   estimate_parasitics -global_routing
   puts $summary [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
@@ -162,9 +161,9 @@ if {$step eq "global"} {
   set protected [protect_nets [stage_file 6_grt_protected_nets.txt]]
   set failing [exclude_failing_setup]
   set macro_pins [raise_macro_hold_uncertainty $shift_hold_uncertainty $macro_hold_allowance]
-  set shift_inputs [lower_shift_input_min_delay $shift_reference $shift_input_allowance]
+  lower_shift_input_min_delay $shift_input_allowance
   repair_hold_with_delay_cells $hold_margin
-  restore_shift_input_min_delay $shift_reference $shift_inputs
+  restore_shift_input_min_delay
   if {[llength $failing]} {
     unset_path_exceptions -setup -to $failing
   }
