@@ -133,7 +133,7 @@ if {$stage in {before after}} {
       set patterns [dict get {
         before_func {{^func  before setup } {^func  before \d+ slew} {^before: hold buffers }}
         before_shift {{^shift before setup } {^shift before \d+ slew}}
-        repair_func {{^func  clock edges: } {^func  repair: } {^func  legalization: } {^func  wires: } {^func  global route: } {^func  protection: }}
+        repair_func {{^func  clock edges: } {^func  repair: } {^func  legalization: } {^func  wires: } {^func  global route: }}
         repair_shift {{^shift repair: } {^shift legalization: } {^shift wires: } {^shift global route: } {^detailed route: }}
         after_func {{^func  after  setup } {^func  after  \d+ slew} {^after: hold buffers }}
         after_shift {{^shift after  setup } {^shift after  \d+ slew}}
@@ -226,19 +226,21 @@ set failing [exclude_failing_setup]
 # and the neighbours that the router moves. A larger one would take delay cells from the 8%
 # area budget.
 # Hold is repaired only where it fails, so that a database that passes is kept.
+# In shift mode, setup is timed as in func mode meanwhile, so that no delay cell goes where
+# func setup lacks room for it, and the inputs take the allowance of global routing
+# (time_shift_setup_as_func, lower_shift_input_min_delay).
+# The setup margin covers the changed nets, which are timed on estimates until they are routed.
 if {$mode eq "shift"} {
-  set protected [protect_nets [stage_file 7_eco_protected_nets.txt]]
+  set hold_setup_margin 5
+  time_shift_setup_as_func [stage_file 7_eco_func_reference.txt] $hold_setup_margin
+  set failing [concat $failing [exclude_failing_setup]]
+  lower_shift_input_min_delay $shift_input_allowance
 }
 if {[sta::worst_slack -min] < 0} {
   repair_hold_with_delay_cells 5
 }
 if {[llength $failing]} {
   unset_path_exceptions -setup -to $failing
-}
-if {$mode eq "shift"} {
-  foreach net $protected {
-    $net setDoNotTouch 0
-  }
 }
 
 # Legalize the new and resized cells alone
@@ -316,11 +318,8 @@ global_route -end_incremental -allow_congestion -verbose
 puts $summary [format "%-5s global route: %d nets to route in detail" $mode [llength [unrouted_nets]]]
 
 if {$mode eq "func"} {
-  # List the nets of func paths with little setup slack for the shift repair to leave alone
-  set protected_slack 150
-  set protected [write_protected_nets [stage_file 7_eco_protected_nets.txt] $protected_slack]
-  puts $summary [format "%-5s protection: %d nets on func paths with less than %d ps of setup slack" \
-    $mode $protected $protected_slack]
+  # Keep the func SDC's port-budget reference for the shift repair (time_shift_setup_as_func)
+  write_func_reference [stage_file 7_eco_func_reference.txt]
 
   puts $summary [format "%s: %d s" $step [expr {[clock seconds] - $start}]]
   close $summary

@@ -188,47 +188,82 @@ proc exclude_failing_setup {} {
   return $failing
 }
 
-# Write the nets of func paths with less setup slack than given, for a shift repair to leave alone
-# A delay cell that mends a shift hold miss slows every func path through its net, and a
-# shift session times no func path. A delay cell takes up to about 120 ps at SS.
-proc write_protected_nets {file slack} {
-  set protected [dict create]
-  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    if {[get_property $pin slack_max] < $slack} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net ne "NULL"} {
-        dict set protected [$net getName] 1
-      }
-    }
+# Write the func SDC's port-budget reference pin, for a shift session to time setup as func
+# (time_shift_setup_as_func). The pin is the one that at_mean_arrival picked in this session,
+# where txc_func.sdc left it in core_outside.
+proc write_func_reference {file} {
+  if {![info exists ::core_outside]} {
+    error "the func SDC's core_outside is not set; read txc_func.sdc first"
   }
-  foreach port [all_inputs] {
-    if {[get_property $port slack_max] < $slack} {
-      dict set protected [[[sta::sta_to_db_port $port] getNet] getName] 1
-    }
+  set options [dict create {*}[lrange $::core_outside 2 end]]
+  if {[lindex $::core_outside 0] ne "-clock" || ![dict exists $options -reference_pin]} {
+    error "core_outside has no reference pin: $::core_outside"
   }
   set stream [open $file w]
-  puts $stream [join [dict keys $protected] \n]
+  puts $stream [get_full_name [dict get $options -reference_pin]]
   close $stream
-  return [dict size $protected]
 }
 
-# Mark the listed nets as not to be touched, and return those that were not marked before
-proc protect_nets {file} {
-  set block [ord::get_db_block]
-  set stream [open $file]
-  set protected {}
-  foreach name [split [string trim [read $stream]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "protected net $name is not in the database"
-    }
-    if {![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend protected $net
-    }
+# Time setup in a shift session as the func SDC times core_clk, for the hold repair's own guard
+# The resizer inserts a delay cell only where the setup slack at its loads, less the setup
+# margin, exceeds the cell's delay, and takes it out again when the worst setup slack falls
+# below the margin. A shift session times setup against scan_clk's 10 ns period, where every
+# cell passes. On r16's global routes the shift repair, with the 30 ps input allowance, put two
+# HB4xp67 on one path from pair_ready and took func setup to -64.9 ps, although each of their
+# nets had over 150 ps of func setup slack (the per-net protection then in use).
+# scan_clk reaches every register through the clock muxes and the same trees as the func
+# clocks, so raising scan_clk's setup uncertainty by its period less core_clk's gives each
+# register-to-register path core_clk's setup requirement. The margin is added to it, because
+# the guard itself allows down to zero slack. The inputs and outputs take the pair port's
+# budgets, the tightest of the func port budgets, moved from the func SDC's reference register
+# (write_func_reference) to the shift SDC's by the larger difference of their clock arrivals.
+# The shift SDC's own reference stays, because its sign-off helper refuses to replace or unset
+# an input delay against another reference pin. Paths that the func SDC times more loosely (hclk
+# and the tap trees' full period) are held tighter here. The half-period paths to and from the
+# tap trees' negative-edge registers fail, and exclude_failing_setup leaves them out: their hold
+# in shift mode has half a period, so no delay cell goes there.
+set func_setup_figures {period 1000 uncertainty 30 input 450 output 400}
+# The figures of txc_shift.sdc that time_shift_setup_as_func changes, for restore_shift_setup
+set shift_setup_figures {uncertainty 200 input 4000 output 4000}
+proc time_shift_setup_as_func {reference_file margin} {
+  if {![info exists ::scan_outside] || ![info exists ::shift_inputs]} {
+    error "the shift SDC's scan_outside and shift_inputs are not set; read txc_shift.sdc first"
   }
+  set stream [open $reference_file]
+  set name [string trim [read $stream]]
   close $stream
-  return $protected
+  set reference [get_pins -quiet $name]
+  if {[llength $reference] != 1} {
+    error "the func reference pin $name is not in the design"
+  }
+  set index [lsearch -exact $::scan_outside -reference_pin]
+  if {$index < 0} {
+    error "scan_outside has no reference pin: $::scan_outside"
+  }
+  set scan_reference [lindex $::scan_outside [expr {$index + 1}]]
+  set differences {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    lappend differences [expr {[get_property $reference $property] - [get_property $scan_reference $property]}]
+  }
+  set later [tcl::mathfunc::max {*}$differences]
+  set earlier [tcl::mathfunc::min {*}$differences]
+  set scan_clock [get_clocks scan_clk]
+  dict with ::func_setup_figures {
+    set_clock_uncertainty -setup [expr {[get_property $scan_clock period] - $period + $uncertainty + $margin}] $scan_clock
+    set_input_delay {*}$::scan_outside -max [expr {$input + $later}] $::shift_inputs
+    set_output_delay {*}$::scan_outside -max [expr {$output - $earlier}] [all_outputs]
+  }
+  puts [format "setup as func: reference %s, %.1f to %.1f ps after the shift reference" \
+    [get_full_name $reference] $earlier $later]
+}
+
+# Give the shift session back the SDC's setup figures
+proc restore_shift_setup {} {
+  dict with ::shift_setup_figures {
+    set_clock_uncertainty -setup $uncertainty [get_clocks scan_clk]
+    set_input_delay {*}$::scan_outside -max $input $::shift_inputs
+    set_output_delay {*}$::scan_outside -max $output [all_outputs]
+  }
 }
 
 # Take the given allowance off the minimum input delay of the shift-mode inputs, for a repair
@@ -238,6 +273,8 @@ proc protect_nets {file} {
 # sign-off's reference lay 20 to 27 ps earlier at FF than the flow's, and hold from pair_ready
 # missed by 11.0 ps there while the flow read +4.2 ps. The reference and the inputs are the
 # SDC's own (scan_outside and shift_inputs of txc_shift.sdc, which read_sdc leaves as globals).
+# The allowance of 30 ps covers that difference, and is shared by global routing and the ECO.
+set shift_input_allowance 30
 proc lower_shift_input_min_delay {allowance} {
   if {![info exists ::scan_outside] || ![info exists ::shift_inputs]} {
     error "the shift SDC's scan_outside and shift_inputs are not set; read txc_shift.sdc first"

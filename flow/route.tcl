@@ -36,15 +36,14 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 # Repair settings of the global and shift steps
 # The hold margin covers the difference between global-route and extracted wires; the macro
 # clock pins take an allowance on top (raise_macro_hold_uncertainty). The hold uncertainties
-# are those of the two SDC files. Func nets with less setup slack than protected_slack are
-# left alone in the shift step.
+# are those of the two SDC files. The shift step times setup as the func SDC times core_clk
+# (time_shift_setup_as_func), so that the hold repair's own setup guard keeps its delay cells
+# off the func paths that lack room for them; the setup margin is that of the func repair.
 set hold_margin 8
 set macro_hold_allowance 20
 set func_hold_uncertainty 10
 set shift_hold_uncertainty 10
-# Allowance on the shift-mode inputs' minimum delay (lower_shift_input_min_delay)
-set shift_input_allowance 30
-set protected_slack 150
+set setup_margin 10
 
 set start [clock seconds]
 set summary [open [file join $reports_dir ${step}_route.rpt] w]
@@ -114,7 +113,6 @@ if {$step eq "global"} {
     # Repair slew, capacitance and fanout, then setup with a margin
     # On r14, three paths that passed here missed setup by up to 4.1 ps once extracted.
     repair_design -verbose
-    set setup_margin 10
     repair_timing -setup -setup_margin $setup_margin -verbose
 
     # Repair hold with the delay cells alone, the macro clock pins with an allowance
@@ -139,8 +137,7 @@ if {$step eq "global"} {
       [sta::worst_slack -max] [sta::worst_slack -min]]
   }
 
-  set protected [write_protected_nets [stage_file 6_grt_protected_nets.txt] $protected_slack]
-  puts $summary [format "nets on func paths with less than %d ps of setup slack: %d" $protected_slack $protected]
+  write_func_reference [stage_file 6_grt_func_reference.txt]
   write_db [stage_file 6_grt_func.odb]
 
   report_clock_trees [file join $reports_dir grt_clock_SS.rpt] \
@@ -151,28 +148,31 @@ if {$step eq "global"} {
 } elseif {$step eq "shift"} {
   # Repair hold in shift mode on the global routes
   # scan_enable is freed as in the hold stage, since OpenSTA passes no clock edge through a
-  # clock gate whose SE is held at 1. The nets of func paths with little setup slack are
-  # left alone.
+  # clock gate whose SE is held at 1. Setup is timed as in func mode meanwhile
+  # (time_shift_setup_as_func), so that no delay cell goes where func setup lacks room for it.
   unset_case_analysis [get_ports scan_enable]
   estimate_parasitics -global_routing
   puts $summary [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
   global_route -start_incremental -allow_congestion
-  set protected [protect_nets [stage_file 6_grt_protected_nets.txt]]
+  time_shift_setup_as_func [stage_file 6_grt_func_reference.txt] $setup_margin
+  puts $summary [format "setup as func with a %d ps margin: WNS %.1f ps, %d failing endpoints left out" $setup_margin \
+    [sta::worst_slack -max] [sta::endpoint_violation_count max]]
   set failing [exclude_failing_setup]
   set macro_pins [raise_macro_hold_uncertainty $shift_hold_uncertainty $macro_hold_allowance]
   lower_shift_input_min_delay $shift_input_allowance
   repair_hold_with_delay_cells $hold_margin
+  puts $summary [format "hold repair: margin %d ps, %d macro clock pins with %d ps more, inputs %d ps earlier" \
+    $hold_margin [llength $macro_pins] $macro_hold_allowance $shift_input_allowance]
+  puts $summary [format "after repair, setup as func: WNS %.1f ps; hold with the allowance: WNS %.1f ps, %d failing endpoints" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+
   restore_shift_input_min_delay
+  restore_shift_setup
   if {[llength $failing]} {
     unset_path_exceptions -setup -to $failing
   }
   unset_clock_uncertainty -hold $macro_pins
-  foreach net $protected {
-    $net setDoNotTouch 0
-  }
-  puts $summary [format "hold repair: margin %d ps, %d macro clock pins with %d ps more, inputs %d ps earlier, %d nets left alone" \
-    $hold_margin [llength $macro_pins] $macro_hold_allowance $shift_input_allowance [llength $protected]]
   detailed_placement
   check_placement -verbose
   global_connect
