@@ -209,6 +209,34 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - as r14
+   * - r18 (``r18_release.rst``)
+     - 75bf208 (clean clone, empty build folder)
+     - make signoff from synthesis: global route, shift-mode hold repair guarded by func-mode setup, detailed route, ECO (no change), final, GDS, sign-off command, views, own checks
+     - -142.2 at global route before repair, +7.6 after; +20.6 signed off (extracted)
+     - 0
+     - +8.1 at global route; signed off func and shift +4.3 at FF (pair_ready into the output queue +7.2)
+     - 0
+     - 0 router violations after five rounds; drc check passed
+     - 10,648
+   * - r19 (CI)
+     - 666a899
+     - placement, with the CI checks
+     - +50.0
+     - 0
+     - not reported
+     - not run
+     - not run
+     - as r14
+
+r19 is the CI run of commit ``666a899`` (the shift-mode repair's
+func-mode setup guard, with the README) from a clean clone with an empty
+HOME, at ``THREADS=2 SIGNOFF_CORES=2`` beside r18's detailed route: 5
+passed, 0 failed, in 42 minutes, with core_clk +50.0 ps at placement as in
+r14 to r17.
+
+r18: see ``r18_release.rst``. Its sign-off run ended with SIGNOFF FAIL only
+on the pending row txc:slack, which had nothing left to hold open, now
+removed. It wrote ``runs/signoff.csv``.
 
 r17 is the CI run of commit ``0b84449`` (repair before detailed routing)
 from a clean clone with an empty HOME, at ``THREADS=2 SIGNOFF_CORES=2``

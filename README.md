@@ -10,65 +10,77 @@ forwarding latency to the trace writer. It is one flat level in ASAP7 at a
 table ways, taken from SystemVerilog RTL through an own Yosys and OpenROAD
 flow driven by make.
 
-![Final layout with filler cells, run r16](runs/r16_layout.png)
+![Final layout with filler cells, run r18](runs/r18_layout.png)
 
-The block is **not signed off**. The RTL was frozen at commit `47ce3b7`,
+The block is **not signed off**: the sign-off command's checks all pass on
+run r18, but the project's own clock tree target (core_clk insertion and
+skew) is missed. The RTL was frozen at commit `47ce3b7`,
 with the outline that it gives (170.640 x 142.290 um) fixed in
 `flow/plan.tcl`, and changed twice since, each with a reason: commit
 `3cf7b6d` registers the table's set-state read in each group of 16 sets (run
 r07's timing, doc/design_review.rst F3), and commit `b0d994d` counts the AHB
 slave's refusal mark only while hresetn is high (the gate-level runs of r12).
 
-Run r16 is `make signoff` at commit `a3cc127`, to GDS, the sign-off command,
-the hand-off views and the own checks, in the build folder of r14, a clean
-clone of `7d12f7c` whose stages up to the shift-mode hold repair have
-unchanged inputs and were not run again (runs/r16_release.rst). Global
-routing now buffers far registers of slow clock leaves and repairs setup and
-hold with margins, so the routed database needed no repair after routing.
-Every check of the sign-off command passed except one: **hold in shift mode
-misses by 11.0 ps at FF (9 endpoints) and 0.7 ps at TT (1)**, from the input
-pair_ready into the output queue. The run ended with SIGNOFF FAIL, because
-the pending rows of clock slew and of the record had nothing left to hold
-open; those rows are removed, so the same run now reads SIGNOFF OPEN on slack
-alone. Its figures are in `runs/signoff.csv`, written by that run
-(`--record`). Of the own checks, the core_clk tree misses insertion and skew.
-The figures below come from r16 and name their stage.
+Run r18 is `make signoff THREADS=12 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`
+in a clean clone of commit `75bf208` with an empty build folder: every
+stage from synthesis to GDS, the sign-off command, the hand-off views and
+the own checks, in 4 hours 7 minutes (runs/r18_release.rst). Since r16 the
+shift-mode hold repair takes 30 ps off the shift inputs' minimum delay and
+times setup as in func mode, so that its delay cells stay off func paths
+that lack room. Every check of the sign-off command passed; the run ended
+with SIGNOFF FAIL only because the pending row of slack had nothing left to
+hold open, and that row is removed; `--only slack` on the same database then passed 39 of 39 items. Its figures are in
+`runs/signoff.csv`, written by that run (`--record`). Of the own checks,
+the core_clk tree misses insertion and skew; the others pass. The figures
+below come from r18 and name their stage.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, func and shift | met | func +19.7 / +104.9 / +98.4 ps at SS / TT / FF; shift +361.6 / +470.3 / +535.0 ps (sign-off, extracted) | r16 |
-| hold at SS, TT and FF, func and shift | met | func +32.6 / +18.2 / +4.2 ps; shift +22.1 / **-0.7** / **-11.0** ps at SS / TT / FF (1 and 9 endpoints, pair_ready into the output queue) | r16 |
-| clock edges | at most 60 ps at TT | 47.6 ps, 0 of 12,850 clock pins over (sign-off, both modes) | r16 |
-| hold buffers | at most 8% of cell area | 6.45% (6,727 delay cells, 686.5 um2), own check on the final database | r16 |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 378.4 to 472.4 ps at SS, 294.5 to 371.8 at TT, 246.4 to 314.9 at FF, extracted from the detailed routes (three attempts in r04 and r06 missed) | r16 |
-| skew of every tree | at most 80 ps at SS, TT and FF | core_clk 94.0 ps at SS, 77.3 TT, 68.5 FF; tap_a_clk 76.6, tap_b_clk 76.4, hclk 6.3 at SS | r16 |
-| starting utilization, aspect | 53%, 1.2:1 | 53.32%, 1.199:1 | r16 (floorplan of r14) |
-| SLVT share | at most 32% of cells | 0% (SLVT is kept out of repair), own check on the final database | r16 |
-| routing layers | M1 to M7, M8 and M9 power only | M2 to M7 signal wire, 362 um on M7; the routing check passes | r16 |
-| static IR drop | at most 3% per rail | 1.23% (8.6 mV), an estimate on the typical SRAM views | r16 |
-| record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r16 |
-| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r16, test=workload |
-| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 (sign-off count); 70,185 logic cells, 3,379 taps and ten macros in the final database | r16 |
+| setup at SS, TT and FF, func and shift | met | func +20.6 / +105.7 / +98.8 ps at SS / TT / FF; shift +365.1 / +471.8 / +536.8 ps (sign-off, extracted) | r18 |
+| hold at SS, TT and FF, func and shift | met | func +30.2 / +17.0 / +4.3 ps; shift +30.2 / +17.0 / +4.3 ps at SS / TT / FF; pair_ready into the output queue +7.2 ps at FF (-11.0 in r16) | r18 |
+| clock edges | at most 60 ps at TT | 46.8 ps, 0 of 12,850 clock pins over (sign-off, both modes) | r18 |
+| hold buffers | at most 8% of cell area | 6.46% (6,739 delay cells, 687.7 um2), own check on the final database | r18 |
+| core_clk insertion | at most 350 ps at SS, TT and FF | **378.3 to 472.6 ps at SS, 294.4 to 372.2 at TT**, 246.3 to 315.3 at FF, extracted from the detailed routes (three attempts in r04 and r06 missed) | r18 |
+| skew of every tree | at most 80 ps at SS, TT and FF | core_clk **94.3 ps at SS**, 77.8 TT, 69.0 FF; tap_a_clk 76.3, tap_b_clk 76.2, hclk 6.5 at SS | r18 |
+| starting utilization, aspect | 53%, 1.2:1 | 53.32%, 1.199:1 | r18 |
+| SLVT share | at most 32% of cells | 0% (SLVT is kept out of repair), own check on the final database | r18 |
+| routing layers | M1 to M7, M8 and M9 power only | M2 to M7 signal wire, 382 um on M7; the routing check passes | r18 |
+| static IR drop | at most 3% per rail | 1.23% (8.6 mV), an estimate on the typical SRAM views | r18 |
+| record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r18 |
+| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r18, test=workload |
+| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 (sign-off count); 70,197 logic cells, 3,379 taps and ten macros in the final database | r18 |
 
 Open items stand in `signoff/pending`, each with its figure and reason. The
 testbench and the project's own checks have these known weaknesses:
 
-- Hold in shift mode misses at sign-off (-11.0 ps at FF) where the flow's
-  own shift timing read +4.2 ps: the shift SDC's port-budget reference
-  (`at_mean_arrival`) is chosen without the registers behind clock gates in
-  the flow's OpenSTA sessions, whose gates pass no edge with SE held at 1,
-  and with them at sign-off, 20 to 27 ps earlier at FF
-  (runs/r16_release.rst). Since commit `68956fe`, the shift-mode hold
-  repair at global routing takes 30 ps off the shift inputs' minimum delay,
-  from the SDC's own reference. On r16's global-route database it found 13
-  endpoints and left three (u_back.u_output_queue.count[1] -15.0 ps,
-  read_pointer[0] -6.1 and [1] -2.7 ps under the allowance, RSZ-0064) on
-  nets that the step leaves alone for func setup; no routed run has it yet.
+- Shift-mode hold at sign-off rests on an allowance: the shift SDC's
+  port-budget reference (`at_mean_arrival`) is chosen without the registers
+  behind clock gates in the flow's OpenSTA sessions, whose gates pass no
+  edge with SE held at 1, and with them at sign-off, 20 to 27 ps earlier at
+  FF in r16. The flow's shift repair takes 30 ps off the shift inputs'
+  minimum delay to cover that; the difference is measured on r16 only.
+- The shift repair's func-mode setup guard times every shift input and
+  output with the pair port's budgets and scan_clk with core_clk's period.
+  That is tighter than func mode for hclk and the tap trees' full period,
+  and 2,042 endpoints fail so timed and are left out of the guard (the
+  half-period paths of the tap trees' negative-edge registers, the AHB
+  inputs and three lockup latches); a delay cell on their paths is not
+  held back by func setup. r18's 13 new delay cells sit in the output
+  queue's logic after pair_ready; whether any lies on a path to a left-out
+  endpoint was not traced, and func setup signed off at +20.6 ps. After the repair,
+  shift hold under the allowance was +1.0 ps, short of the 8 ps margin,
+  where the guard left no room (RSZ-0064).
+- The resizer's count of inserted hold cells (RSZ-0032) said 2 in r18's
+  shift repair, where the database gained 13 delay cells (HB4xp67, with
+  gaps in their names' numbers). Either the count is wrong or the resizer's
+  back-out of a cell that cost setup left the cell in place; this was not
+  traced. The flow's hold-buffer figures count the database, and func
+  setup after the repair read +7.6 ps at global routing, as before it.
 - The two registers that global routing gives a clock buffer of their own
   (u_front.g_port[3].u_write.dw1[23] and g_port[4].u_write.capture_timestamp[0])
   are clocked about 70 ps after their trees' port-register mean (port skew
-  70.1 and 68.4 ps against 100) and set the tap trees' skew at 76.6 and 76.4
-  ps against 80 at SS. core_clk's port skew is 45.2 ps against 50.
+  69.5 and 68.1 ps against 100 in r18) and set the tap trees' skew at 76.3
+  and 76.2 ps against 80 at SS. core_clk's port skew is 45.0 ps against 50.
 - Three mutants survive. The table way's memory enable stuck at 1 shows only
   as idle reads at the memory pins, which no output can see. The load enable
   of the table's apply registers stuck at 1 changes nothing, since those
@@ -122,8 +134,9 @@ endpoints, macros, supplies), runs `signoff run --early` on it, and holds it
 to the floorplan and scan targets with `scripts/check_floorplan`. `.ci/run`
 installs what is missing and calls it. A run from a clean checkout took 25
 minutes, 17 of them in placement, on an otherwise idle machine (r08), and
-36 minutes beside a detailed route on commit `9ffb197` (r13), and 44
-minutes beside one on commit `0b84449` (r17).
+36 minutes beside a detailed route on commit `9ffb197` (r13), 44
+minutes beside one on commit `0b84449` (r17), and 42 minutes beside one on
+commit `666a899` (r19).
 
 `make signoff` builds every stage to GDS, runs `signoff run
 signoff/txc.toml`, builds the hand-off views, and then runs the project's
@@ -139,7 +152,11 @@ about 45 minutes to global routing and 113 minutes for detailed routing (five
 rounds to no violations); in r16 global routing with its repairs took 16
 minutes, detailed routing 134 (beside a CI run), and the ECO stage, which
 found nothing to repair, 19; its sign-off command took 35 minutes at
-`-j 6`. When the ECO stage does repair, its detailed
+`-j 6`. r18, from an empty build folder, took 36 minutes to global
+routing, 14 for global routing with both repairs, 127 for detailed routing
+(beside a CI run), 18 for the ECO stage (nothing to repair), 3 for the final
+stage and GDS, 41 for the sign-off command, 9 for the views and 9 for the
+own checks: 4 hours 7 minutes. When the ECO stage does repair, its detailed
 routing routes the whole block again (r14: 35 minutes for the first round;
 that run was stopped). `ROUTE_ITERATIONS` (default 24) bounds the detailed
 router's rounds, in detailed routing and in the ECO stage.
