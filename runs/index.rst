@@ -236,7 +236,9 @@ r14 to r17.
 
 r18: see ``r18_release.rst``. Its sign-off run ended with SIGNOFF FAIL only
 on the pending row txc:slack, which had nothing left to hold open, now
-removed. It wrote ``runs/signoff.csv``.
+removed; the sign-off command run again on its database at ``fff0260`` read
+SIGNOFF PASS. It wrote ``runs/signoff.csv``. The own clock tree check
+fails on core_clk.
 
 r17 is the CI run of commit ``0b84449`` (repair before detailed routing)
 from a clean clone with an empty HOME, at ``THREADS=2 SIGNOFF_CORES=2``

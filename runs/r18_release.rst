@@ -92,6 +92,11 @@ macro are estimates, since the SRAM views are typical only.
 With the txc:slack row removed (commit ``fff0260``), ``signoff run
 signoff/txc.toml --only slack`` on r18's final database, in an output
 folder of its own, passed 39 of 39 items (460 s) with the same figures.
+The whole command then ran again on r18's database at ``fff0260``
+(``signoff run signoff/txc.toml -j 8`` with an output folder of its own, 33
+minutes) and read ``SIGNOFF PASS txc: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``; its record check passed 18 of 18 items
+against the ``runs/signoff.csv`` that r18 wrote.
 
 Own checks on r18's final database, by ``make signoff`` after the hand-off
 views (LEF, netlist, Liberty and SPEF at SS, TT and FF, each corner in a

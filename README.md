@@ -12,9 +12,9 @@ flow driven by make.
 
 ![Final layout with filler cells, run r18](runs/r18_layout.png)
 
-The block is **not signed off**: the sign-off command's checks all pass on
-run r18, but the project's own clock tree target (core_clk insertion and
-skew) is missed. The RTL was frozen at commit `47ce3b7`,
+The block is **not signed off**: the sign-off command reads **SIGNOFF
+PASS** on run r18's database, but the project's own clock tree target
+(core_clk insertion and skew) is missed. The RTL was frozen at commit `47ce3b7`,
 with the outline that it gives (170.640 x 142.290 um) fixed in
 `flow/plan.tcl`, and changed twice since, each with a reason: commit
 `3cf7b6d` registers the table's set-state read in each group of 16 sets (run
@@ -29,7 +29,10 @@ shift-mode hold repair takes 30 ps off the shift inputs' minimum delay and
 times setup as in func mode, so that its delay cells stay off func paths
 that lack room. Every check of the sign-off command passed; the run ended
 with SIGNOFF FAIL only because the pending row of slack had nothing left to
-hold open, and that row is removed; `--only slack` on the same database then passed 39 of 39 items. Its figures are in
+hold open, and that row is removed. The sign-off command run again on
+r18's database at commit `fff0260`, in an output folder of its own
+(`-j 8`, 33 minutes), then read SIGNOFF PASS: 29 passed, the record check
+18 of 18 against `runs/signoff.csv`. Its figures are in
 `runs/signoff.csv`, written by that run (`--record`). Of the own checks,
 the core_clk tree misses insertion and skew; the others pass. The figures
 below come from r18 and name their stage.
