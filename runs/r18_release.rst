@@ -1,11 +1,11 @@
 Shift-mode hold repaired against func setup, and a sign-off run from a clean clone
-=================================================================================
+==================================================================================
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record``
 in a clean clone of commit ``75bf208`` with an empty build folder: every
 stage from synthesis to GDS, the sign-off command, the hand-off views and
-the own checks. It took 3 hours 50 minutes (23:19 to about 03:10, then the
-views and own checks).
+the own checks. It took 4 hours 7 minutes (23:19 to 03:26, from the
+start of make and the last log's time).
 
 What changed since r16 (``a3cc127``), all in the shift-mode hold repair:
 
@@ -44,7 +44,7 @@ Stages (figures from the stage reports in the build folder)::
 
   stages to 5_hold  synthesized netlist, floorplan, grid and placement identical by checksum to r14's;
                     5_cts.odb and 5_hold.odb differ by checksum, and global routing then gave the
-                    same figures as r16 throughout; 40 minutes to global routing
+                    same figures as r16 throughout; 26 minutes to global routing
   far clock sinks   2 registers given a buffer (the same two as in r16)
   global route      no overflow, 59 s; core_clk -142.2 ps at 74 endpoints before repair, hold -1.0 ps
   func repair       262 buffers, 95 cells resized, 305 delay cells; setup +7.6 ps, hold +8.1 ps
@@ -126,8 +126,9 @@ session of its own, and both SDC files):
      - pass: 6 cycles, 7 behind another table operation
 
 ``make signoff`` therefore ended with an error, on the clock tree check.
-The trees are those of r16: the same tree stage and the same two isolated
-registers, which set the tap trees' skew near the bar.
+The trees' figures are within 0.5 ps of r16's, and the same two registers
+were isolated before global routing (named in the global-route log); they
+set the tap trees' skew near the bar.
 
 The shift repair's 13 delay cells (all HB4xp67) drive these loads in the
 output queue's logic after pair_ready: ``_085650_/A``, ``_085479_/B``,

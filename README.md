@@ -32,8 +32,8 @@ with SIGNOFF FAIL only because the pending row of slack had nothing left to
 hold open, and that row is removed. The sign-off command run again on
 r18's database at commit `fff0260`, in an output folder of its own
 (`-j 8`, 33 minutes), then read SIGNOFF PASS: 29 passed, the record check
-18 of 18 against `runs/signoff.csv`. Its figures are in
-`runs/signoff.csv`, written by that run (`--record`). Of the own checks,
+18 of 18 against `runs/signoff.csv`. The figures in `runs/signoff.csv`
+were written by r18's own sign-off run (`--record`). Of the own checks,
 the core_clk tree misses insertion and skew; the others pass. The figures
 below come from r18 and name their stage.
 
@@ -155,9 +155,9 @@ about 45 minutes to global routing and 113 minutes for detailed routing (five
 rounds to no violations); in r16 global routing with its repairs took 16
 minutes, detailed routing 134 (beside a CI run), and the ECO stage, which
 found nothing to repair, 19; its sign-off command took 35 minutes at
-`-j 6`. r18, from an empty build folder, took 36 minutes to global
-routing, 14 for global routing with both repairs, 127 for detailed routing
-(beside a CI run), 18 for the ECO stage (nothing to repair), 3 for the final
+`-j 6`. r18, from an empty build folder, took 26 minutes to global
+routing, 14 for global routing with both repairs, 126 for detailed routing
+(beside a CI run), 19 for the ECO stage (nothing to repair), 3 for the final
 stage and GDS, 41 for the sign-off command, 9 for the views and 9 for the
 own checks: 4 hours 7 minutes. When the ECO stage does repair, its detailed
 routing routes the whole block again (r14: 35 minutes for the first round;
