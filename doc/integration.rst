@@ -13,13 +13,12 @@ What the block does at its ports and registers is specified in the interface
 specification (``interface.rst``), and the reasons behind its sizes and
 budgets are in the design plan (``plan.rst``). This guide covers what you
 need to place, connect and time the block in the chip. Figures measured on
-the layout come from run r28b, ``make signoff`` of commit ``48cb46a``, from
-its own checks or from the sign-off command on its database, and are marked
-with that run. Its build folder started as a copy of that of run r28 (commit
-``6e4a89c``, see ``runs/r28_release.rst``), so r28b reused r28's stages
-before the ECO stage by their content stamps and ran the ECO stage and every
-stage after it again. The sign-off command passed on r28b and every one of
-the project's own checks passed, so the block is signed off by r28b.
+the layout come from run r32, ``make signoff`` of commit ``42675dd`` from
+a clean checkout with an empty build folder, from its own checks or from
+the sign-off command on its database, and are marked with that run
+(``runs/r32_release.rst``). The flow, RTL and constraints of ``42675dd``
+are those of ``48cb46a``. The sign-off command passed on r32 and every one
+of the project's own checks passed, so the block is signed off by r32.
 
 Connections
 -----------
@@ -28,7 +27,7 @@ Every signal pin sits on the die edge. The side pins are on M6 and the pins
 of the north and south edges are on M5. The abstract obstructs M1 to M9 over
 the whole outline, so no chip wire may cross the block, and the only pins
 inside the outline are the M9 supply straps. The positions below are those
-of r28b's abstract, in um from the block's lower left corner.
+of r32's abstract, in um from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +163,7 @@ figure at 55%.
 Three BUFx2 SLVT cells stand between each tap clock mux and its tree. They
 clock every tap register later, which gives the capture inputs their setup
 at the 45% end, and the capture hold, with more than 0.7 ns of slack, loses
-the same amount. The tap clock figures below include them. In r28b the
+the same amount. The tap clock figures below include them. In r32 the
 worst capture input had +16.6 ps of setup at FF and +21.7 ps at TT (see
 `Port budgets`_).
 
@@ -177,13 +176,13 @@ Every clock crossing inside the block is synchronized. A tap clock that
 stops for 16 core cycles takes its quad's ports out of the merge until the
 quad's next tap reset (see the interface specification, Stopped tap clock).
 
-Clock figures of run r28b
+Clock figures of run r32
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. Every figure in this table comes from one run. Replace the whole table,
    and the run named above it, when a later run is recorded.
 
-All figures are in ps from the clock pin, on extracted parasitics of r28b's
+All figures are in ps from the clock pin, on extracted parasitics of r32's
 detailed routes. Insertion is the late arrival of a rising edge at each
 register clock pin, from the earliest to the latest register, with the FIFO
 macros' clock pins included. It was measured by the hand-off report
@@ -192,11 +191,11 @@ figures for the four functional clocks. The mean arrival is the arrival at
 the register that sign-off's port-budget procedure (``at_mean_arrival``)
 takes as the clock's reference at that corner, the one nearest the mean of
 every register's early and late arrival. It was read by the sign-off command
-on r28b's database. scan_clk is measured in shift mode with scan_enable left
+on r32's database. scan_clk is measured in shift mode with scan_enable left
 free, so that the registers behind clock gates are clocked, and the other
 clocks in functional mode.
 
-.. list-table:: Clock figures, run r28b
+.. list-table:: Clock figures, run r32
    :header-rows: 1
    :widths: 14 34 17 17 18
 
@@ -277,7 +276,7 @@ clocks in functional mode.
      - 232.5
 
 The specification limits core_clk insertion to 350 ps and the skew of every
-tree to 80 ps at every corner. In r28b core_clk and every other functional
+tree to 80 ps at every corner. In r32 core_clk and every other functional
 tree meet both at SS, TT and FF. scan_clk reaches the registers of all four
 functional trees through their muxes, so its spread of 246.1 ps at SS (207.2
 ps at TT, 187.8 ps at FF) is the difference between those trees. The
@@ -288,7 +287,7 @@ capture ports themselves need no balancing (see `Port budgets`_).
 The Liberty views carry each tree as min and max clock-tree-path arcs of its
 clock pin, and your timer uses those. OpenROAD's timing-model writer computes
 them, so they are not the figures above (for core_clk at SS, 229.9 ps and
-295.8 ps for a rising edge in r28b).
+295.8 ps for a rising edge in r32).
 
 Port budgets
 ------------
@@ -358,7 +357,7 @@ For the chip's timing this means the following.
 * For the pair port and the AHB port, the block behaves as if its
   registers were clocked at the mean arrival. If the trace writer's
   registers get core_clk at the block's mean arrival (263.6 ps after the
-  core_clk pin at SS in r28b), the route from pair_data to them, with their
+  core_clk pin at SS in r32), the route from pair_data to them, with their
   setup, may take 400 ps, and the route from them to pair_ready 450 ps. A
   trace writer clocked earlier loses the difference from those budgets. One
   clocked later gains it for setup, but then its hold needs that much delay
@@ -369,12 +368,12 @@ For the chip's timing this means the following.
 * In shift mode every port has 4.0 ns in and out at 100 MHz against the
   mean scan_clk arrival, which is easy to meet.
 
-Sign-off on r28b's database gave these slacks at the ports, in ps, in func
+Sign-off on r32's database gave these slacks at the ports, in ps, in func
 mode. Each figure is the worst path that starts at an input of the group or
 ends at one of its outputs, from sign-off's slack of every endpoint. The
 reset pins are bounded by their 1.0 ns maximum delay and are left out.
 
-.. list-table:: Port slack, run r28b
+.. list-table:: Port slack, run r32
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -483,7 +482,7 @@ by rising-edge flops in the order tap_a_clk, hclk, core_clk and tap_b_clk
 from west to east. The reset synchronizers (24 flops without a scan twin)
 stay off the chains.
 
-.. list-table:: Scan chains, run r28b
+.. list-table:: Scan chains, run r32
    :header-rows: 1
    :widths: 10 12 14 40 24
 
@@ -516,7 +515,7 @@ stay off the chains.
 The chains hold 12,823 flops in all. The build writes the table to
 ``build/txc/reports/scan_chains.rpt``. Each flop passes its bit from SI to
 QN, so a chain with an odd number of flops inverts. The chains were stitched
-at placement in r28, which r28b reused. The scan shift check of r28b traced
+at placement in r32. The scan shift check of r32 traced
 the polarity above in the final netlist, and its simulation then passed on
 all eight chains.
 
@@ -548,7 +547,7 @@ most, and each load or unload takes 1,603 scan_clk cycles.
 
 Only shift is timed, and no capture cycle is. The block has no SDC for
 scan_mode at 1 with scan_enable at 0, the scan shift simulation simulates no
-capture cycle, and no pattern has been generated. In r28b, shift mode had a
+capture cycle, and no pattern has been generated. In r32, shift mode had a
 setup slack of +494.9 ps at SS and a hold slack of +6.0 ps at FF (sign-off).
 
 Power
@@ -590,10 +589,10 @@ block that holds every M9 strap at the supply voltage.
 The specification limits the static drop to 3% of each rail. The drops of
 the levels of a hierarchy add, so the limit has to be shared out between
 your grid, from the bumps to the M9 straps, and the block's grid below them.
-Sign-off of r28b held the block's part alone to 3%. If the 3% is to hold for
+Sign-off of r32 held the block's part alone to 3%. If the 3% is to hold for
 the sum, your grid may drop at most the rest, 1.77% on VDD and 1.91% on VSS.
 
-.. list-table:: Power and static drop, run r28b (estimates)
+.. list-table:: Power and static drop, run r32 (estimates)
    :header-rows: 1
    :widths: 50 50
 
@@ -612,7 +611,7 @@ the sum, your grid may drop at most the rest, 1.77% on VDD and 1.91% on VSS.
 
 The macro power is each macro's own Liberty power at the workload's activity
 with the specification's figures added, 5 mW for each 256x128 table way and
-1.5 mW for each 64x64 FIFO (``signoff/txc.limits.toml``). In r28b that gave
+1.5 mW for each 64x64 FIFO (``signoff/txc.limits.toml``). In r32 that gave
 7.8 mW for each table way and 5.7 mW for each FIFO. Every power and drop
 figure here is an estimate, because the macros have only a typical view.
 
@@ -628,7 +627,7 @@ These are the following.
 * Timing of every path that starts or ends at a macro pin. This covers the
   table's read cycle from the way outputs through the compare to the way
   inputs, which is the block's longest path, the FIFO reads into the
-  prefetch buffers and the FIFO writes on the tap clocks. In r28b the worst
+  prefetch buffers and the FIFO writes on the tap clocks. In r32 the worst
   such endpoint had +105.9 ps of setup at SS (a table way's we_in) and
   +24.0 ps of hold at FF (a FIFO's raddr_in[4]).
 * The Liberty views' arcs through those paths.
@@ -642,11 +641,11 @@ Views
 ``make views`` builds the hand-off views from the final database in
 ``build/txc/views/``, after the layout in ``build/txc/final.gds``. It runs
 every stage whose inputs have changed first, so in a new clone it takes the
-design from synthesis to GDS. With 12 threads that takes about 85 minutes,
-49 in r28 up to detailed routing and 36 in r28b from the ECO stage to the
-GDS, and the views took about 5 minutes more in r28b. The views are not kept in
-the repository. Those of this release are the ones that run r28b built from
-commit ``48cb46a``, and they are signed off.
+design from synthesis to GDS. With 12 threads that took 84 minutes in
+r32, 47 up to detailed routing and 37 from the ECO stage to the GDS, and
+the views took 4 minutes more. The views are not kept in the repository.
+Those of this release are the ones that run r32 built from commit
+``42675dd``, and they are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -679,23 +678,21 @@ the netlist, the SPEF and ``txc_shift.sdc``.
 The reference registers in the SDC views are those that the flow's OpenSTA
 session picks at SS. In shift mode that session leaves scan_enable free, so
 the registers behind clock gates count towards the reference, as they do in
-sign-off. In r28b the reference register of ``txc_shift.sdc`` was clocked
+sign-off. In r32 the reference register of ``txc_shift.sdc`` was clocked
 4.8 ps before sign-off's reference at SS and 4.3 ps before it at FF, so the
 view's shift-mode budgets at the ports lie within a few ps of sign-off's.
 
 Open items
 ----------
 
-The sign-off command read SIGNOFF PASS on r28b's database, with 28 checks
-passed, and every one of the project's own checks passed on r28b, the clock
-tree check included. The block is therefore signed off. r28b reused the
-stages of r28 before the ECO stage, so no single run of ``48cb46a`` from an
-empty build folder has been made yet. The known
+The sign-off command read SIGNOFF PASS on r32's database, with 28 checks
+passed, and every one of the project's own checks passed on r32, the clock
+tree check included. The block is therefore signed off. The known
 weaknesses are listed in the release notes (``release_notes.rst``). Those
 that matter most at chip level are these:
 
 * Balance the trace writer's clock to the block's mean core_clk arrival
-  (263.6 ps at SS in r28b).
+  (263.6 ps at SS in r32).
 * No scan capture cycle is timed.
 * Every figure on a macro path, the power and the static drop are
   estimates.

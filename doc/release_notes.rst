@@ -14,25 +14,25 @@ to connect and time it is described in the integration guide
 (`integration.rst`).
 
 Release 1.0 hands over the layout, the netlist and the timing views of the
-block. It is signed off by run r28b, whose figures are listed below.
+block. It is signed off by run r32, whose figures are listed below.
 
 .. Release figures: begin. Every figure from here to "Release figures: end"
-   comes from run r28b, and from run r28 only for the stages that r28b
-   reused. Replace the whole part when a later run is recorded.
+   comes from run r32. Replace the whole part when a later run is
+   recorded.
 
 Figures of this release
 -----------------------
 
-The figures come from run r28b, `make signoff THREADS=12 SIGNOFF_CORES=8
-SIGNOFF_FLAGS=--record` of commit `48cb46a`, in a clone whose build folder
-started as a copy of that of run r28. Run r28 was the same command on
-commit `6e4a89c` in a clean clone with an empty build folder
-(`runs/r28_release.rst`). Commit `48cb46a` changes only the ECO stage, so
-r28b reused r28's stages before the ECO stage by their content stamps, ran
-the ECO stage and every stage after it again, then ran the sign-off command,
-built the views and ran the project's own checks. The two runs keep the
-clock trees of commit `58b217b` and the timed 45% to 55% tap duty cycle of
-commit `8819927`, and add these changes to r23:
+The figures come from run r32, `make signoff THREADS=12 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record` of commit `42675dd` in a clean clone with an empty
+build folder (`runs/r32_release.rst`). It built every stage from synthesis
+to GDS, ran the sign-off command, built the views and ran the project's own
+checks. The flow, RTL, constraints and checks of `42675dd` are those of
+`48cb46a`; the later commits change only documents and run records. Its
+final database, GDS and views are the same as those of run r28b, which had
+reused the stages before the ECO stage of run r28 (`runs/r28_release.rst`).
+The run keeps the clock trees of commit `58b217b` and the timed 45% to 55%
+tap duty cycle of commit `8819927`, and add these changes to r23:
 
 - Three BUFx2 SLVT cells ahead of each tap tree, which clock every tap
   register later and give the capture inputs their setup at the 45% end,
@@ -50,55 +50,56 @@ a reason: commit `3cf7b6d` registers the table's set-state read in each
 group of 16 sets, and commit `b0d994d` counts the AHB slave's refusal mark
 only while hresetn is high.
 
-.. list-table:: Stage times, runs r28 and r28b
+.. list-table:: Stage times, run r32 (12 threads)
    :header-rows: 1
    :widths: 60 40
 
    * - stage
      - wall time
-   * - synthesis to global routing (r28)
+   * - synthesis to global routing
      - 23 min
-   * - detailed routing (r28)
-     - 26 min
-   * - ECO stage, with its detailed routing (r28b)
+   * - detailed routing
+     - 24 min
+   * - ECO stage, with its detailed routing
      - 36 min
-   * - sign-off command (r28b)
-     - 17 min
-   * - views, own checks and hand-off report (r28b)
+   * - final database and GDS
+     - 4 min
+   * - sign-off command
+     - 18 min
+   * - views, own checks and hand-off report
      - 14 min
-   * - r28b as a whole, from the ECO stage on
-     - 1 h 8 min
+   * - r32 as a whole
+     - 1 h 56 min
 
 Status
 ~~~~~~
 
-The sign-off command on r28b's database reads `SIGNOFF PASS txc: 28 passed;
+The sign-off command on r32's database reads `SIGNOFF PASS txc: 28 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults, record`. Every one
 of the project's own checks passed, the clock tree check included. The block
-is therefore signed off by r28b. The release bars (`signoff run
-signoff/txc.toml --release` on r28b's build) also read `SIGNOFF PASS`, with
-29 checks passed. Because r28b reused r28's stages before the ECO stage, no
-single run of `48cb46a` from an empty build folder has been made yet.
+is therefore signed off by r32. The release bars (`signoff run
+signoff/txc.toml --release` on r32's build) read `SIGNOFF PASS txc: 29 passed`, the record check 18 of 18 against
+`runs/signoff.csv`.
 
 Run r28 had failed on one clock edge at TT, 60.024 ps against the limit of
 60 ps on the clock pin of `u_front.g_port[4].u_write.dw1[29]$_DFF_N_`, in
 both modes. That pin is a sink of `clknet_leaf_13_tap_b_root_clk_regs`, a
 BUFx16f leaf with 27 sinks within 17 um, one of them port 5's FIFO clock
 pin. Its slowest edge was 55.8 ps before the ECO stage, and the ECO stage's
-reroute of the whole block moved it by 4.2 ps. In r28b the ECO stage
+reroute of the whole block moved it by 4.2 ps. In r28b and r32 the ECO stage
 upsized that driver to BUFx24 before the reroute, and the worst clock edge
 at TT is 47.9 ps.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Targets and results, run r28b
+.. list-table:: Targets and results, run r32
    :header-rows: 1
    :widths: 26 18 56
 
    * - target
      - limit
-     - r28b
+     - r32
    * - setup, func and shift
      - met at SS, TT and FF
      - func +18.8 / +21.7 / +16.6 ps, shift +494.9 / +569.9 / +611.8 ps at
@@ -151,14 +152,14 @@ the power (80.0 mW at TT on the workload run, of which 61.2 mW in the macros
 and 10.9 mW in the clock network) and the IR drop are estimates, because the
 memories have only a typical view.
 
-The tap clocks' insertion in r28b, with the three buffers ahead of each tap
+The tap clocks' insertion in r32, with the three buffers ahead of each tap
 tree, is 197.6 to 247.6 ps at SS and 124.5 to 166.4 ps at FF. The
 integration guide gives every tree's figures.
 
 Views of this release
 ~~~~~~~~~~~~~~~~~~~~~
 
-The views of this release are those that r28b built from commit `48cb46a`,
+The views of this release are those that r32 built from commit `42675dd`,
 and they are signed off.
 
 .. Release figures: end.
@@ -177,14 +178,14 @@ checks have these known weaknesses:
   pins over the limit after detailed routing. The ECO stage repairs the net
   with one buffer, and because it has then changed a net, it routes every
   signal net of the block again from its global routes (about 25 minutes,
-  1,478 s in r28b). In r28 that reroute moved the clock edge of one tap-tree
+  1,488 s in r32). In r28 that reroute moved the clock edge of one tap-tree
   leaf by 4.2 ps, to 60.024 ps against the limit of 60 ps, which is why the
   stage now upsizes clock drivers within 5 ps of that limit first.
 - The shift repair's func-mode setup guard times every shift input and
   output with the pair port's budgets and scan_clk with core_clk's period.
   That is tighter than func mode for hclk and the tap trees' full period,
   and about 2,050 endpoints fail so timed and are left out of the guard.
-  There were 2,056 at global routing in r28, which r28b reused, and 2,042
+  There were 2,056 at global routing in r28 and r32, and 2,042
   on r18's placement, where they were the half-period paths of the tap
   trees' negative-edge registers, the AHB inputs and three lockup latches.
   A delay cell on their paths is not held back by func setup. Of r18's 13
@@ -199,7 +200,7 @@ checks have these known weaknesses:
   13, and printed the 2 kept after the last back-out. The flow's
   hold-buffer figures count the database.
 - Two mutants survive, both in control logic (18 of 20 caught, and 30 of 30
-  in the draw over all modules, in r28b). The load enable of the table's apply
+  in the draw over all modules, in r32). The load enable of the table's apply
   registers stuck at 1 (`rtl/txc_table.sv`, `if (update_valid)`) is an
   equivalent mutant. Every reader of those registers is qualified by
   apply_valid, which is update_valid one edge later, so whenever they are
@@ -216,8 +217,8 @@ checks have these known weaknesses:
   slave's OKAY at the second hclk edge of hresetn: its refusal mark has no
   reset and could power up set. Commit `b0d994d` counts the mark only while
   hresetn is high (a reason from that failing check, made after RTL freeze),
-  and the gate-level runs of both netlists pass in r14a, r18, r23, r28 and
-  r28b. hresetn thus reaches the state register's reset branch without a
+  and the gate-level runs of both netlists pass in r14a, r18, r23, r28,
+  r28b and r32. hresetn thus reaches the state register's reset branch without a
   synchronizer, listed as a crossing of scheme other. A copy through a
   two-stage reset synchronizer would arrive one hclk edge too late for an
   access in the first cycle after hresetn rises, and with it test=hclk_reset
@@ -243,13 +244,21 @@ checks have these known weaknesses:
 - The per-stage clock reports of the flow leave out the FIFO write clock
   pins, which have no clock-to-output arc; the own clock tree check adds
   them.
+- The placement stage is not repeatable to the last bit at a pinned thread
+  count. Its database in r32 differs from r28's in the orientation of one
+  flop, `u_front.g_port[4].u_write.dw1[0]` (N where r28 has FN, at the same
+  location), after the stage's detailed placement and mirroring
+  optimization. The hold stage's legalization removes the difference, and
+  every database from the hold stage on was the same bytes in both runs
+  (`runs/r32_release.rst`). The cause inside the placement stage has not
+  been traced.
 
 These limits matter at chip level and are described in the integration
 guide:
 
 - Sign-off times both ends of the tap clocks' 45% to 55% duty cycle. Three
   buffers ahead of each tap tree delay the capture registers for the 45%
-  end, and in r28b the capture inputs had +34.8 ps of setup at SS and
+  end, and in r32 the capture inputs had +34.8 ps of setup at SS and
   +16.6 ps at FF there.
 - Static drop was computed with each rail fed along every one of its M9
   straps, since `signoff/txc.toml` names no feed points. The chip's bumps

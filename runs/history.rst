@@ -64,6 +64,11 @@ table (``index.rst``).
      - ``48cb46a``
      - r28's build folder from the ECO stage on: SIGNOFF PASS, and every
        own check passed.
+   * - r32
+     - ``42675dd``
+     - the flow of ``48cb46a`` from a clean clone and an empty build
+       folder: SIGNOFF PASS, every own check passed, and the same final
+       database as r28b.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

@@ -255,6 +255,24 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r32 (``r32_release.rst``)
+     - 42675dd (clean clone, empty build folder; the flow of 48cb46a)
+     - make signoff, every stage and check; SIGNOFF PASS, every own check passed
+     - -116.3 at global route before repair, +8.8 after; +16.6 after the ECO stage; +18.8 at sign-off (SS)
+     - 0
+     - +9.4 at global route; +6.0 at FF at sign-off
+     - 0
+     - 0 router violations after detailed routing and after the ECO stage's full reroute; routing and drc checks passed
+     - 10,376
+   * - r29
+     - df2619d (clean clone, empty build folder)
+     - make signoff, ended at global routing with the session that started it
+     - no result
+     - no result
+     - no result
+     - no result
+     - no result
+     - no result
    * - r28b (``r28_release.rst``)
      - 48cb46a (r28's build folder, from the ECO stage on)
      - make signoff from the ECO stage; SIGNOFF PASS, every own check passed
@@ -321,9 +339,12 @@ are placed standard cells with scan, taps and buffers.
 
 r29 is ``make signoff THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``
 from a clean clone of ``df2619d`` (the flow of ``48cb46a``) with an empty
-build folder, started to give the release flow one run from an empty build
-folder. It had reached global routing when this table was last written and
-is not recorded.
+build folder. It reached global routing and ended with the session that
+started it, so it gave no result. r32 is the same command on ``42675dd``.
+
+r32: see ``r32_release.rst``. The one run of the release flow from an empty
+build folder: SIGNOFF PASS and every own check passed, with a final
+database, GDS and views identical to r28b's.
 
 r30 and r31 are the CI runs of commits ``48cb46a`` and ``df2619d`` from
 clean clones with an empty HOME (``bash .ci/run``), at ``THREADS=2`` and

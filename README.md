@@ -11,31 +11,30 @@ table ways, taken from SystemVerilog RTL through an own Yosys and OpenROAD
 flow driven by make. The analyzer places one block for each eight-port
 capture group.
 
-![Final layout with filler cells, run r28b](runs/r28b_layout.png)
+![Final layout with filler cells, run r32](runs/r32_layout.png)
 
-The block is **signed off**. Run r28b, `make signoff` of commit `48cb46a`,
-gave `SIGNOFF PASS` and every own check passed (`runs/r28_release.rst`).
-r28b ran in a clone of `48cb46a` whose build folder started as a copy of
-that of r28, the clean-checkout run of `6e4a89c`. Every stage before the ECO
-stage was reused because its inputs were unchanged, and the ECO stage and
-everything after it ran again. The figures below come from r28b.
+The block is **signed off**. Run r32, `make signoff` of commit `42675dd`
+from a clean checkout with an empty build folder, gave `SIGNOFF PASS` and
+every own check passed (`runs/r32_release.rst`). The flow, RTL, constraints
+and checks of `42675dd` are those of `48cb46a`; later commits change only
+documents and run records. The figures below come from r32.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, func and shift | met | func +18.8 / +21.7 / +16.6 ps; shift +494.9 / +569.9 / +611.8 ps at SS / TT / FF (sign-off, extracted) | r28b |
-| hold at SS, TT and FF, func and shift | met | func +40.6 / +21.2 / +6.0 ps; shift +40.6 / +21.7 / +6.0 ps at SS / TT / FF | r28b |
-| slew, capacitance, fanout | within the library's limits | worst slew 282.0 ps at FF (limit 320), worst load 12.28 fF at SS (limit 23.04) | r28b |
-| clock edges | at most 60 ps at TT | 47.9 ps (sign-off, both modes) | r28b |
-| hold buffers | at most 8% of cell area | 4.63% (4,703 delay cells, 480.0 um2), own check on the final database | r28b |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 260.7 to 315.0 ps at SS, 208.1 to 258.1 at TT, 181.0 to 229.7 at FF, extracted from the detailed routes | r28b |
-| skew of every tree | at most 80 ps at SS, TT and FF | core_clk 54.3 / 50.0 / 48.7 ps at SS / TT / FF; tap_a_clk 38.6, tap_b_clk 45.0, hclk 4.9 at SS | r28b |
-| starting utilization, aspect | 53%, 1.2:1 | 53.32%, 1.199:1 | r28b |
-| SLVT share | at most 32% of cells | 2.42% (1,647 of 67,993 cells, the clock trees), own check on the final database | r28b |
-| routing layers | M1 to M7, M8 and M9 power only | M2 to M7 signal wire, 355 um on M7; the routing check passes | r28b |
-| static IR drop | at most 3% per rail | 1.23% (8.6 mV), an estimate on the typical SRAM views | r28b |
-| record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r28b |
-| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r28b, test=workload |
-| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 (sign-off count); 67,993 standard cells and ten macros in the final database | r28b |
+| setup at SS, TT and FF, func and shift | met | func +18.8 / +21.7 / +16.6 ps; shift +494.9 / +569.9 / +611.8 ps at SS / TT / FF (sign-off, extracted) | r32 |
+| hold at SS, TT and FF, func and shift | met | func +40.6 / +21.2 / +6.0 ps; shift +40.6 / +21.7 / +6.0 ps at SS / TT / FF | r32 |
+| slew, capacitance, fanout | within the library's limits | worst slew 282.0 ps at FF (limit 320), worst load 12.28 fF at SS (limit 23.04) | r32 |
+| clock edges | at most 60 ps at TT | 47.9 ps (sign-off, both modes) | r32 |
+| hold buffers | at most 8% of cell area | 4.63% (4,703 delay cells, 480.0 um2), own check on the final database | r32 |
+| core_clk insertion | at most 350 ps at SS, TT and FF | 260.7 to 315.0 ps at SS, 208.1 to 258.1 at TT, 181.0 to 229.7 at FF, extracted from the detailed routes | r32 |
+| skew of every tree | at most 80 ps at SS, TT and FF | core_clk 54.3 / 50.0 / 48.7 ps at SS / TT / FF; tap_a_clk 38.6, tap_b_clk 45.0, hclk 4.9 at SS | r32 |
+| starting utilization, aspect | 53%, 1.2:1 | 53.32%, 1.199:1 | r32 |
+| SLVT share | at most 32% of cells | 2.42% (1,647 of 67,993 cells, the clock trees), own check on the final database | r32 |
+| routing layers | M1 to M7, M8 and M9 power only | M2 to M7 signal wire, 355 um on M7; the routing check passes | r32 |
+| static IR drop | at most 3% per rail | 1.23% (8.6 mV), an estimate on the typical SRAM views | r32 |
+| record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r32 |
+| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r32, test=workload |
+| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 (sign-off count); 67,993 standard cells and ten macros in the final database | r32 |
 
 Power (80.0 mW at TT), IR drop and every timing figure on a path through a
 memory macro are estimates, because the memories have only a typical view.
@@ -43,12 +42,9 @@ memory macro are estimates, because the memories have only a typical view.
 ## Status
 
 `signoff/pending` is empty. The release bars, `signoff run
-signoff/txc.toml --release` on r28b's build, also read `SIGNOFF PASS` (29
-checks passed, the record check among them against `runs/signoff.csv`).
-The hand-off report of r28b is `runs/r28b_handoff.rpt`; its header says
-"with local changes" because the sign-off command's `--record` had just
-written `runs/signoff.csv`. r28b reused r28's stages before the ECO stage,
-so no single run of `48cb46a` from an empty build folder exists yet. The apply registers' load enable in the table
+signoff/txc.toml --release` on r32's build, read `SIGNOFF PASS txc: 29 passed` (the record check 18 of 18 against `runs/signoff.csv`). The
+hand-off report of r32 is `runs/r32_handoff.rpt`, and `runs/signoff.csv`
+is r32's sign-off record. The apply registers' load enable in the table
 (`rtl/txc_table.sv`) stuck at 1 is an equivalent mutant: every reader of
 those registers is qualified by apply_valid, which is the load enable one
 edge later, so whenever they are read they hold what the edge before
@@ -77,7 +73,7 @@ takes the design through synthesis, floorplan, power grid, scan stitching
 and placement, checks the placed database (constraints, unconstrained
 endpoints, macros, supplies), runs `signoff run --early` on it, and holds it
 to the floorplan and scan targets with `scripts/check_floorplan`. `.ci/run`
-installs what is missing and calls it. A run from a clean checkout took 25
+installs what is missing and calls it. A run from a clean checkout took 13
 to 44 minutes in the recorded CI runs (`runs/history.rst`).
 
 `make signoff` builds every stage to GDS, runs `signoff run
@@ -92,7 +88,7 @@ check writes its verdict line to `build/txc/reports/own/`, and each has a
 Last, it writes the hand-off report, `build/txc/reports/handoff.rpt`. A
 failed step does not stop the run, which fails at the end and names the
 failed steps. Only `SIGNOFF PASS` with every own check passing is signed
-off. The run takes about two hours (1 hour 44 minutes to the sign-off verdict in r28, on 12 threads). When the ECO stage
+off. The run takes about two hours (1 hour 42 minutes to the sign-off verdict and 1 hour 56 minutes in all in r32, on 12 threads). When the ECO stage
 does repair, its detailed routing routes the whole block again from the global routes.
 `ROUTE_ITERATIONS` (default 24) bounds the detailed router's rounds, in
 detailed routing and in the ECO stage; the violations that remain are
