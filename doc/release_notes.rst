@@ -244,6 +244,12 @@ checks have these known weaknesses:
 - The per-stage clock reports of the flow leave out the FIFO write clock
   pins, which have no clock-to-output arc; the own clock tree check adds
   them.
+- The sign-off DRC check runs the rule deck on 54 of the die's 270
+  windows. Run r34 ran it alone on r32's build with 23 further seeds, and
+  every draw passed, but the draws favour windows with standard cells: 222
+  windows were checked at least once, and the 48 never drawn lie over the
+  two table ways and in the west and east columns beside the FIFO macros
+  (`runs/r34_drc_draws.rst`). Those 48 have had no rule deck run on them.
 - The placement stage is not repeatable to the last bit at a pinned thread
   count. Its database in r32 differs from r28's in the orientation of one
   flop, `u_front.g_port[4].u_write.dw1[0]` (N where r28 has FN, at the same

@@ -342,6 +342,14 @@ from a clean clone of ``df2619d`` (the flow of ``48cb46a``) with an empty
 build folder. It reached global routing and ended with the session that
 started it, so it gave no result. r32 is the same command on ``42675dd``.
 
+r33 is the CI run of commit ``b426edb`` from a clean clone with an empty
+HOME (``bash .ci/run``, ``THREADS=8``): 5 passed, 0 failed, in 14 minutes.
+
+r34: see ``r34_drc_draws.rst``. The sign-off DRC check alone on r32's build
+with seeds 1 to 23 passed in every draw; with r32's own draw, 222 of the 270
+windows were checked at least once, and the 48 never drawn lie over the
+macros and along the die's west and east edges.
+
 r32: see ``r32_release.rst``. The one run of the release flow from an empty
 build folder: SIGNOFF PASS and every own check passed, with a final
 database, GDS and views identical to r28b's.
