@@ -32,7 +32,7 @@ checks. The flow, RTL, constraints and checks of `42675dd` are those of
 final database, GDS and views are the same as those of run r28b, which had
 reused the stages before the ECO stage of run r28 (`runs/r28_release.rst`).
 The run keeps the clock trees of commit `58b217b` and the timed 45% to 55%
-tap duty cycle of commit `8819927`, and add these changes to r23:
+tap duty cycle of commit `8819927`, and adds these changes to r23:
 
 - Three BUFx2 SLVT cells ahead of each tap tree, which clock every tap
   register later and give the capture inputs their setup at the 45% end,
@@ -60,10 +60,10 @@ only while hresetn is high.
      - 23 min
    * - detailed routing
      - 24 min
-   * - ECO stage, with its detailed routing
+   * - ECO stage, with its detailed routing and its timing reports
      - 36 min
    * - final database and GDS
-     - 4 min
+     - 1 min
    * - sign-off command
      - 18 min
    * - views, own checks and hand-off report

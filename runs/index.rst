@@ -345,7 +345,8 @@ started it, so it gave no result. r32 is the same command on ``42675dd``.
 r33 is the CI run of commit ``b426edb`` from a clean clone with an empty
 HOME (``bash .ci/run``, ``THREADS=8``): 5 passed, 0 failed, in 14 minutes.
 r35 is the same for commit ``98b7d31``, which adds only r34's record and
-script and a line of the release notes: 5 passed, 0 failed, in 14 minutes.
+script, the r33 and r34 lines of this index and a line of the release
+notes: 5 passed, 0 failed, in 14 minutes.
 
 r34: see ``r34_drc_draws.rst``. The sign-off DRC check alone on r32's build
 with seeds 1 to 23 passed in every draw; with r32's own draw, 222 of the 270

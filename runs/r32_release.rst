@@ -115,8 +115,8 @@ the three Liberty files and both SDC files) are the same bytes, the SPEF
 files apart from their date line. The hand-off report below its header is
 the same text. The sign-off command's own output of the two runs
 (``report.json`` and the timing tables of each mode and corner) holds the
-same values apart from file paths and run times. Every figure of r28b therefore holds for r32, and the
-documents now name r32.
+same values apart from file paths and run times. Every figure of r28b
+therefore holds for r32, and the documents now name r32.
 
 Two databases differ: ``4_place.odb`` and ``5_cts.odb``. In
 ``4_place.def`` the one difference is the orientation of one flop,
