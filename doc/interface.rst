@@ -8,6 +8,11 @@ through an AHB-Lite slave on the south edge. This document specifies what you
 see at the ports and registers. The timing budgets of the ports are part of
 the design plan.
 
+It covers releases 1.0 and 1.1. They have the same ports, timing and
+behaviour, except for two register fields that release 1.1 adds or changes:
+CONTROL[16] COUNTER_CLEAR and the value of ID (see Release 1.1 below). Where
+a statement names no release, it holds for both.
+
 Ports
 -----
 
@@ -503,6 +508,8 @@ access completes on the AHB port.
      - RW
      - [7:0] PORT_ENABLE, one bit per port. [15:8] PORT_ROLE, one bit per
        port, 1 when the port's direction flows into the switch (insert).
+       [16] COUNTER_CLEAR, release 1.1 only: write 1 to clear every counter,
+       reads 0 (reserved in release 1.0).
      - 0
    * - 0x004
      - TIMEOUT
@@ -520,8 +527,8 @@ access completes on the AHB port.
    * - 0x00C
      - ID
      - RO
-     - 0x54584301
-     - 0x54584301
+     - 0x54584301 in release 1.0, 0x54584302 in release 1.1
+     - the same
    * - 0x100 + 4p
      - MATCH[p]
      - RW
@@ -548,7 +555,8 @@ is set when a record leaves the merge older than the one before it, or when
 the merge has to break a cycle among its heads. QUAD_A_STOPPED and
 QUAD_B_STOPPED are described under Stopped tap clock.
 
-The counters are 32 bits wide. A write of any value clears a counter. Each
+The counters are 32 bits wide. A write of any value clears a counter, and in
+release 1.1 a CONTROL write with bit 16 set clears all 32 of them. Each
 counter gets at most one event in a core cycle. A counter saturates at
 0xFFFFFFFF and holds that value until it is cleared. An event in the same
 core cycle as a clearing write is counted after the clear, so the counter
@@ -586,6 +594,10 @@ When requests meet
        among them misses, and an insert among them writes no live entry
    * - a counter event and a write to that counter in one core cycle
      - the counter reads 1
+   * - a counter event and a CONTROL write with COUNTER_CLEAR set in one
+       core cycle (release 1.1)
+     - that counter reads 1, and every other counter reads 0 or its events
+       since the clear
    * - a counter event at 0xFFFFFFFF
      - the counter stays at 0xFFFFFFFF
    * - an ORDER_ERROR event and a write of 1 to STATUS[0] in one core cycle
@@ -605,6 +617,36 @@ When requests meet
        later. Entries inserted after the write follow the new timeout.
    * - the output queue full when a lookup hits
      - the table stalls, and the pair is kept
+
+Release 1.1
+-----------
+
+Software reads the 32 counters (MATCH, MISS, CONFLICT and OVERFLOW of each
+port) as one snapshot. Release 1.0 can clear them only one write at a time.
+Release 1.1 adds a clear of all of them in one write, and a new ID value:
+
+* CONTROL[16] COUNTER_CLEAR. A write to CONTROL with bit 16 set clears every
+  counter of every port in the core cycle in which a write to one counter
+  clears it. That is the same cycle for all 32 counters. An event in that
+  cycle is counted after the clear, as for a single counter, so that counter
+  reads 1. An OVERFLOW[p] event reaches its counter a few core cycles after
+  the drop, so a drop just before the write may be counted before the clear
+  (and lost) or after it (and read as 1); either is allowed.
+* The same write sets PORT_ENABLE and PORT_ROLE to bits [7:0] and [15:8] of
+  the written word exactly as in release 1.0, whatever bit 16 holds. A CONTROL
+  write with bit 16 clear leaves the counters alone.
+* Bit 16 of CONTROL always reads 0.
+* ID reads 0x54584302, so that software can tell 1.1 from 1.0 (0x54584301).
+* A CONTROL write while core_rst_n is asserted gets ERROR and clears nothing,
+  as every transfer does then; the reset itself clears the counters. A
+  transfer that hresetn abandons may or may not have taken effect, as in
+  release 1.0, so its clear may or may not have happened. An access that
+  gets ERROR (for example one that starts in the first hclk cycle after
+  core_rst_n rises, or before the fifth rising hclk edge after hresetn rises)
+  clears nothing.
+
+Every other behaviour, port and timing budget of release 1.1 is that of
+release 1.0.
 
 Resets
 ------
