@@ -372,8 +372,8 @@ stages are the request filter, the table read, the compare and write-back,
 the register of the hit way's fields, the pair formatter and the output
 register, so the latency is six cycles, or seven when the lookup waits for
 the table's two-cycle slot. The limit is seven cycles. The register of the
-hit way's fields was added because the way select, the latency subtraction
-and the output queue did not fit one cycle after placement
+hit way's fields is needed because the way select, the latency subtraction
+and the output queue do not fit in one cycle after placement
 (``runs/r02_first_placement.rst``).
 
 Memories
@@ -575,9 +575,9 @@ each side column. The two ways face each other across a channel of about
 The state flops of the 256 sets (valid, ambiguous and epoch of both
 entries, the order bit, the loss mark and the one-hot select bit) take
 about a third of the cell area and do not fit in the channel. The placer
-spreads them over much of the core, driven by timing. A trial that
-fixed them in an array south of the ways for global placement did not
-route globally (``runs/r06_table_array.rst``). A 3 um strip along each
+spreads them over much of the core, driven by timing. An array of them
+south of the ways does not route globally
+(``runs/r06_table_array.rst``). A 3 um strip along each
 way's pin edge is kept clear in global placement (a soft blockage), for the
 routes into the pins and the hold buffers on them.
 
@@ -630,26 +630,32 @@ share.
 Clock trees
 -----------
 
-The core_clk tree starts at its mux beside the pin in the southwest corner. A
-trunk at double spacing runs to the die centre (along the south edge on M4,
-then up M5 in r26), and the tree is built below that point. Flops near the corner are
-then not clocked early, and the east FIFOs and the north port are not left at
-the far end of a long tree. The tap trees grow from the middle of their edges
-and cover only their ingress band. The hclk tree covers the AHB slave, and
-scan_clk feeds the four muxes.
+Each clock mux is placed beside its pin before the trees are built, so every
+tree starts at the edge where its clock enters. The core_clk mux stands beside
+the pin in the southwest corner. A BUFx24 trunk driver next to the mux feeds
+one wire of about 137 um to a second BUFx24 at the core centre, and the tree
+is built below that buffer. Flops near the corner are then not clocked early,
+and the east FIFOs and the north port are not left at the far end of a long
+tree. The trunk has double spacing at the width of one track, because the
+width tables of M4 and M5 in the kit have no double width. The routed trunk
+runs east along the south edge on M4, then north on M5 to the height of the
+core centre. Clock nets are routed on M4 to M7. The tap trees grow from the
+middle of their edges and cover only their ingress band. The hclk tree covers
+the AHB slave, and scan_clk feeds the four muxes.
 
 Every clock gate is copied at the clusters of its registers before the trees
 are built. Each copy drives at most 16 registers within 20 um (width and
 height together) directly, and all copies of a gate share its enable and test
-enable. A gate with a subtree of its own would put its registers three
-buffer levels below the gate, and the tree builder would then delay every
-ungated register to match, which cost about 130 ps of insertion. With the
-copies, gated and ungated registers hang at the same depth of one tree, and
-the trees are built from the root nets alone. The SRAM clock pins are hung
-on the nearest leaf of the register tree afterwards, not on a tree of their
-own. A register farther than 20 um from its leaf buffer is moved to the
-nearest leaf of its tree, and one that is still farther gets a buffer of its
-own beside it.
+enable. A gate with a subtree of its own would put its registers three buffer
+levels below the gate, and the tree builder would then delay every ungated
+register to match, by about 130 ps. With the copies, gated and ungated
+registers hang at the same depth of one tree, and the trees are built from the
+root nets alone. The SRAM clock pins are hung on the nearest ungated leaf of
+the register tree afterwards, not on a tree of their own, so that an SRAM
+clock does not stop with a clock gate. A register farther than 20 um from its
+leaf buffer is moved to the nearest leaf of its tree. One that is still
+farther gets a BUFx4 of its own beside it, driven from the net ahead of the
+leaf buffer, so that it stands at the leaf level.
 
 Three BUFx2 cells stand between each tap clock mux and its tree, which clock
 every tap register about 36 ps later at FF and 60 ps at SS. The capture
@@ -659,11 +665,20 @@ limit with it. The clock gate copies join their test enable to the gate's
 scan_enable net, so that net is repaired for slew with scan_enable free,
 since the func constraints hold it at 0.
 
+Two later steps keep every clock edge under the sign-off bar of 60 ps at TT.
+Before global routing, a register more than 30 um from the driver of a clock
+net whose edges exceed 50 ps at TT gets a BUFx4 of its own. The ECO stage
+gives the next size to the driver of a clock net with a sink edge within
+5 ps of the bar, and the largest size when the edge is over it.
+
 Every tree must stay within 350 ps of insertion and 80 ps of skew at every
 corner. Every clock buffer, clock gate and clock mux is SLVT, which takes
-about a tenth off the insertion. The budget below holds at the clock tree
-stage. The extracted figures of r18 came within 5 ps of that stage's, and
-global-route estimates 10 to 17 ps above them.
+about a tenth off the insertion. The budget below shares out 320 ps at SS
+among the stages of the core tree. The limits are judged on the routed tree
+with extracted parasitics, as the hand-off report measures it. At SS the
+placement estimate of the clock tree stage reads about 18 ps above the
+extracted core_clk insertion, and the global-route estimate about 33 ps
+above it.
 
 .. list-table:: core_clk insertion budget at SS
    :header-rows: 1
@@ -686,7 +701,7 @@ Sizes and margins
 -----------------
 
 The planned size of the design is about 61,000 synthesized cells at a
-prefetch depth of two. Synthesis of r18 gives 60,890 cells, which are
+prefetch depth of two. Synthesis gives 60,890 cells, which are
 60,880 standard cells, the count that sign-off holds to its size limit, and
 the ten macros. This lies above the requirements' first estimate of about
 50,000 placed instances, because the estimate left out most of the state.
@@ -697,7 +712,7 @@ about 28,600 cells, and the 32 saturating counters of 32 bits are about
 four). Two is already the smallest accepted prefetch depth, and cutting the
 table state or the counters would cut function, which is not done to reach
 a size. Placement then adds the scan stitching, buffers and delay cells, so
-the final database of r18 holds 70,197 standard cells and 3,379 taps.
+the final database holds 67,993 standard cells and 3,379 taps.
 
 The locked limit of 100,000 cells (``cells`` in
 ``signoff/txc.limits.toml``) is a ceiling on the synthesized size, not a

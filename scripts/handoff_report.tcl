@@ -21,18 +21,62 @@ proc environment {name default} {
   return $default
 }
 
+# Make a path absolute without resolving links
+# build/ is a link out of the project, so a resolved path would name the
+# machine's own build folder instead of a path under the root.
+proc full_path {path} {
+  set given [file join $::start_dir $path]
+  set parts {}
+  foreach part [file split $given] {
+    if {$part eq ".."} {
+      if {[llength $parts] > 1} {
+        set parts [lrange $parts 0 end-1]
+      }
+    } elseif {$part ne "."} {
+      lappend parts $part
+    }
+  }
+  set full [file join {*}$parts]
+
+  # Keep the resolved form when a step up leaves a link
+  set resolved [file normalize $given]
+  if {[file normalize $full] ne $resolved} {
+    return $resolved
+  }
+  return $full
+}
+
+# Name a path relative to the project's root, or in full outside it
+proc project_path {path} {
+  foreach {form root} [list $path $::project_dir [file normalize $path] [file normalize $::project_dir]] {
+    set root_parts [file split $root]
+    set count [llength $root_parts]
+    set parts [file split $form]
+    if {[lrange $parts 0 [expr {$count - 1}]] eq $root_parts} {
+      if {[llength $parts] == $count} {
+        return .
+      }
+      return [file join {*}[lrange $parts $count end]]
+    }
+  }
+  return $path
+}
+
+set start_dir [pwd]
+set project_dir [full_path [file join $script_dir ..]]
+
 if {![info exists ::env(MEASURE_FINAL_DB)] || ![file exists $::env(MEASURE_FINAL_DB)]} {
   stop "the final database (MEASURE_FINAL_DB) is missing"
 }
-set db_file [file normalize $::env(MEASURE_FINAL_DB)]
-set work_dir [file normalize [file join [environment MEASURE_DIR build/measure] handoff]]
+set db_file [full_path $::env(MEASURE_FINAL_DB)]
+set work_dir [full_path [file join [environment MEASURE_DIR build/measure] handoff]]
 file mkdir $work_dir
 set threads [environment THREADS 4]
 set openroad [environment OPENROAD openroad]
 set spef [environment CLOCK_SPEF ""]
 
 if {[catch {
-  puts "reading $db_file"
+  puts "reading [project_path $db_file]"
   read_db $db_file
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -56,17 +100,17 @@ if {[catch {
     }
   }
   if {$cell_area <= 0} {
-    error "no standard cells in $db_file"
+    error "no standard cells in [project_path $db_file]"
   }
   puts [format "hold buffers: %d cells, %.1f of %.1f um2" $hold_cells $hold_area $cell_area]
 
   # Take the given SPEF, or extract the detailed routes once for every corner
   if {$spef ne ""} {
-    if {![file exists $spef]} {
-      error "CLOCK_SPEF $spef is missing"
+    set parasitics [full_path $spef]
+    if {![file exists $parasitics]} {
+      error "CLOCK_SPEF [project_path $parasitics] is missing"
     }
-    set parasitics [file normalize $spef]
-    set parasitics_note "read from $parasitics"
+    set parasitics_note "read from [project_path $parasitics]"
   } else {
     set routed 0
     foreach net [$block getNets] {
@@ -75,7 +119,7 @@ if {[catch {
       }
     }
     if {$routed == 0} {
-      error "$db_file has no detailed routes to extract"
+      error "[project_path $db_file] has no detailed routes to extract"
     }
     puts "extracting $routed routed nets"
     set parasitics [file join $work_dir extracted.spef]
@@ -89,7 +133,7 @@ if {[catch {
     if {![file exists $parasitics]} {
       error "the extraction gave no parasitics"
     }
-    set parasitics_note "extracted from the detailed routes of the database ($parasitics)"
+    set parasitics_note "extracted from the detailed routes of the database ([project_path $parasitics])"
   }
 
   # Measure each corner and mode in a session of its own with one corner loaded
@@ -105,7 +149,7 @@ if {[catch {
       set ::env(MEASURE_REPORT) [file join $work_dir ${corner}_$mode.rpt]
       if {[catch {exec $openroad -no_init -no_splash -threads $threads -exit \
           [file join $script_dir clock_trees_corner.tcl] > $log_file 2>@1}]} {
-        error "the $corner $mode session failed, see $log_file"
+        error "the $corner $mode session failed, see [project_path $log_file]"
       }
       set log [open $log_file]
       while {[gets $log line] >= 0} {
@@ -123,7 +167,7 @@ if {[catch {
     foreach tree $trees {
       lassign $tree mode clock
       if {![dict exists $results $corner $mode $clock]} {
-        error "no clock pins of $clock at $corner in $mode mode, see [file join $work_dir ${corner}_$mode.log]"
+        error "no clock pins of $clock at $corner in $mode mode, see [project_path [file join $work_dir ${corner}_$mode.log]]"
       }
       lassign [dict get $results $corner $mode $clock] pins earliest latest
       lappend rows [format "%-6s %-10s %-6s %6d %10.1f %10.1f %9.1f" \
@@ -151,7 +195,7 @@ if {[catch {
   puts $stream "Hand-off report of txc_top"
   puts $stream ""
   puts $stream "Generator: scripts/handoff_report.tcl (make handoff), commit $commit"
-  puts $stream "Database: $db_file"
+  puts $stream "Database: [project_path $db_file]"
   puts $stream "Parasitics: $parasitics_note"
   puts $stream ""
   puts $stream "Hold buffers"
@@ -182,7 +226,7 @@ if {[catch {
   file rename -force $partial $report_file
 } error]} {
   file delete $partial
-  stop "could not write $report_file ($error)"
+  stop "could not write [project_path [full_path $report_file]] ($error)"
 }
-puts "wrote $report_file"
+puts "wrote [project_path [full_path $report_file]]"
 exit 0
