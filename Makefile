@@ -68,6 +68,9 @@ include flow/route.mk
 include flow/eco.mk
 include flow/final.mk
 
+# Release 1.1, a functional ECO on the final database
+include eco/eco1.mk
+
 # The project's own checks of the final database and the targets that sign-off does not measure
 include flow/gatesim.mk
 include flow/measure.mk
@@ -85,7 +88,7 @@ early: $(PLACED_DB)
 check: $(PLACED_DB)
 	scripts/check_floorplan
 
-CI_STEPS := cases bench ci-flow early check
+CI_STEPS := cases bench eco1-bench ci-flow early check
 
 # Generated test inputs must equal what their generator writes now
 cases:
@@ -133,7 +136,8 @@ ci:
 
 # Sign-off
 # One run builds every stage to GDS, runs the sign-off command, builds the hand-off views,
-# runs the project's own checks and writes the hand-off report. It goes on past a failed
+# runs the project's own checks and writes the hand-off report, then does the same for the
+# release 1.1 ECO on that final database. It goes on past a failed
 # step, so that one run shows every miss, and fails at the end when any step failed.
 # Each step is a recipe line of its own, so that make -n runs none of them, and a failed
 # step leaves its name in SIGNOFF_FAILED.
@@ -155,6 +159,12 @@ signoff:
 	$(foreach step,views $(OWN_CHECKS) handoff,$(call signoff_make_step,$(step)))
 	@echo "== own checks"
 	@cat $(REPORT_DIR)/own/*.txt || echo "own check verdicts" >> $(SIGNOFF_FAILED)
+	$(foreach step,eco1 eco1-timing,$(call signoff_make_step,$(step)))
+	@echo "== signoff run txc_eco1"
+	@$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo "signoff run txc_eco1" >> $(SIGNOFF_FAILED)
+	$(foreach step,eco1-check-fault eco1-own-checks eco1-handoff,$(call signoff_make_step,$(step)))
+	@echo "== eco1 own checks"
+	@cat $(ECO1_REPORTS)/own/*.txt || echo "eco1 own check verdicts" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed steps: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 
 clean:

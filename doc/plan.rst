@@ -815,3 +815,187 @@ and ``shift``. The project's own scripts measure the utilization, the hold
 buffer area, the SLVT share, each tree's insertion and skew at SS, TT and FF,
 and the record-to-pair latency. The results of every run, including what was
 not run yet, are recorded in ``runs/``.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds CONTROL[16] COUNTER_CLEAR and the ID value 0x54584302 (see
+the interface specification). It is made as a functional ECO on the routed
+database of release 1.0, so every 1.0 cell keeps its place and only the cells
+of the change and the nets that they touch are placed and routed. The 1.0
+RTL, testbench, constraints and flow stay as they are, and ``make`` still
+rebuilds the 1.0 database from them. The RTL and bench changes are the patches
+``eco/txc_eco1_rtl.patch`` and ``eco/txc_eco1_bench.patch``, which the build
+applies to a copy of the frozen sources in ``build/txc_eco1/src``. The patched
+RTL is synthesized on its own as the equivalence reference, and the bench runs
+on the patched RTL and, at sign-off, on the ECO's final netlist.
+
+Where the change enters the 1.0 netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``eco/find_cuts.py`` finds the places
+in the 1.0 final netlist by simulation. It evaluates the netlist on 8,192
+random vectors, with the register address biased towards the mapped
+registers, and reads every net as a word of bits. The register interface
+flops (``reg_address``, ``reg_write`` and ``reg_request``) keep their RTL
+names, so the RTL's select signals can be computed from them and matched
+against the nets.
+
+For each counter the finder takes the fan-in of its 32 flops and marks the
+nets that depend on the bus flops. It then simulates again with the bus redrawn
+wherever the counter's clear keeps its value. A marked net whose value does not
+change is a function of the clear and of signals outside the bus. The first
+such nets on every path from the bus form the cut, and the flops' inputs must
+be among the unchanged nets, or the finder stops. A third simulation forces
+the clear. A cut net that then reads 1 gets an OR with the new clear, one that
+reads 0 an AND with its inverse, and any other a select (AO22) of its cleared
+value, which the finder finds on a 1.0 net outside the bus. A cut net that
+reaches any flop outside its counter also stops the finder. The clear itself is
+``NOR2(control_write_n, reg_write_data[16] QN)``, where ``control_write_n`` is
+the 1.0 net that the finder matches with the inverse of a CONTROL write (it
+loads the PORT_ENABLE and PORT_ROLE flops).
+
+In the cycle that captures an ID read, the next state of ``reg_read_data[0]``
+is 1 unless the core is in reset, and that of ``reg_read_data[1]`` is 0. The
+ECO therefore takes the D inputs of those two flops. Bit 0 gets an AND with
+the inverse of ``reg_request & id_select``, and bit 1 an AO21 that adds bit 0's
+old value in that cycle. ``id_select`` is matched like the clear.
+
+Write data bit 16 has no flops in 1.0, because synthesis removed the unused
+bits. Its hclk flop (``u_ahb.request_write_data[16]``) and core flop
+(``reg_write_data[16]``) are copies of bit 15's, with the cells of bit 15's
+D input that depend on bit 15 copied beside the originals (the input buffer,
+the enable gates and the hold buffers). The two flops are plain DFFHQNx1
+flops on the leaf clock nets of their bit 15 twins. They are not stitched into
+a scan chain, because that would rewire a chain of the signed-off layout.
+
+The cut nets of release 1.0 are:
+
+.. list-table:: Counter clear cut nets in the 1.0 netlist
+   :header-rows: 1
+   :widths: 25 75
+
+   * - counter
+     - cut nets (gate)
+   * - MATCH[0]
+     - ``_031644_`` (OR), ``_057374_`` (select), ``_057375_`` (OR)
+   * - MATCH[1]
+     - ``_031839_`` (OR)
+   * - MATCH[2]
+     - ``_032181_`` (OR)
+   * - MATCH[3]
+     - ``_032396_`` (OR)
+   * - MATCH[4]
+     - ``_032609_`` (AND), ``_047575_`` (select)
+   * - MATCH[5]
+     - ``_032812_`` (OR)
+   * - MATCH[6]
+     - ``_033009_`` (OR), ``_056307_`` (OR), ``_056311_`` (select)
+   * - MATCH[7]
+     - ``_033254_`` (OR)
+   * - MISS[0]
+     - ``_033474_`` (OR)
+   * - MISS[1]
+     - ``_033646_`` (OR)
+   * - MISS[2]
+     - ``_033917_`` (OR)
+   * - MISS[3]
+     - ``_034028_`` (OR)
+   * - MISS[4]
+     - ``_034349_`` (OR)
+   * - MISS[5]
+     - ``_034569_`` (OR)
+   * - MISS[6]
+     - ``_034766_`` (OR), ``_047939_`` (OR), ``_047942_`` (select)
+   * - MISS[7]
+     - ``_035067_`` (OR), ``_048635_`` (OR), ``_048639_`` (select)
+   * - CONFLICT[0]
+     - ``_035274_`` (OR)
+   * - CONFLICT[1]
+     - ``_035608_`` (OR), ``_050245_`` (OR)
+   * - CONFLICT[2]
+     - ``_035875_`` (OR)
+   * - CONFLICT[3]
+     - ``_036073_`` (OR)
+   * - CONFLICT[4]
+     - ``_036282_`` (OR), ``_036309_`` (OR), ``_051756_`` (AND), ``_051759_`` (select)
+   * - CONFLICT[5]
+     - ``_036530_`` (OR)
+   * - CONFLICT[6]
+     - ``_036773_`` (OR)
+   * - CONFLICT[7]
+     - ``_036928_`` (OR), ``_057021_`` (OR), ``_057024_`` (select)
+   * - OVERFLOW[0]
+     - ``_037188_`` (AND), ``_057252_`` (select)
+   * - OVERFLOW[1]
+     - ``_037487_`` (OR), ``_057282_`` (AND), ``_057285_`` (select)
+   * - OVERFLOW[2]
+     - ``_037716_`` (OR)
+   * - OVERFLOW[3]
+     - ``_037952_`` (OR)
+   * - OVERFLOW[4]
+     - ``_038126_`` (OR), ``_047011_`` (select), ``_047012_`` (AND)
+   * - OVERFLOW[5]
+     - ``_038355_`` (OR), ``_047149_`` (AND), ``_047152_`` (select)
+   * - OVERFLOW[6]
+     - ``_038532_`` (OR)
+   * - OVERFLOW[7]
+     - ``_038812_`` (AND), ``_038817_`` (OR)
+
+A comparison of every register's next state and every output, by the same
+simulation, between the ECO's netlist and the patched RTL's synthesized
+netlist must pass before the stage keeps its database
+(``eco/find_cuts.py check``). It fails when one cut gate is taken out again
+(``make eco1-check-fault``). Sign-off's equivalence check is the proof.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The finder gives 55 cut nets (37 OR, 7 AND and 11 select gates) and 11 copied
+cells. With the two flops, the two clear gates, four ID gates and one BUFx4f
+for every 12 loads of the clear and its inverse (44 and 18 loads, so six
+buffers), the change is about 80 cells. They replace filler cells, and a place
+is taken where a run of fillers is exactly as wide as the cell, so the change
+adds no filler. The nets that it touches are the 55 cut nets and their 55 new
+nets, the nets that gain or lose a load (the clear's sources, the 11 select
+inputs, the ID and read data nets, the bit 15 enables, hwdata[16] and two
+clock leaves) and the new internal nets, about 160 in all. The ECO's goals are
+set from these estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - goal
+     - from
+   * - cells_moved
+     - at most 0
+     - no 1.0 cell moves
+   * - cells_added
+     - at most 160
+     - twice the 80 cells of the change
+   * - nets_rerouted
+     - at most 320
+     - twice the 160 nets that the change touches
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/eco1.tcl`` is the ECO stage. It reads the 1.0 final database, starts an
+incremental global route, adds and connects the cells, and places each new cell
+on the filler sites nearest the 1.0 cell that it joins, taking out only the
+fillers that it covers. The clear and its inverse are then split into groups
+of at most 12 nearby loads, each behind a buffer. The wires of every net whose
+pins changed are taken off, the incremental global route routes those nets
+alone, and the detailed router routes every net that has no wires. Filler goes
+back into any gap, and the stage writes its database, DEF and netlist. The
+GDS and views are written from it as for 1.0, and ``eco/eco1_timing.tcl``
+reports the timing of the 1.0 and ECO databases in both modes.
+
+The sign-off configuration ``signoff/txc_eco1.toml`` includes the block's
+locked limits (``signoff/txc_eco1.limits.toml``), names the patched RTL and its
+netlist, and holds the ports, pins, pin order, outline, placement and clock
+tree of the 1.0 database frozen. The fillers that the new cells replace are
+named as exceptions of the placement check, and the two new flops as
+exceptions of the clock tree check, which counts them as new sinks.

@@ -19,8 +19,9 @@ scan-shift:
 	  --work-dir $(GATESIM_DIR)/scan_shift --scan-report $(GATESIM_SCAN_REPORT)
 
 # Watch the control outputs after reset in func mode, from unknown flops
+FOUR_STATE_ID ?= 54584301
 four-state:
-	$(PYTHON_EXE) scripts/check_four_state $(GATESIM_ARGS) --report-dir $(REPORT_DIR) \
+	$(PYTHON_EXE) scripts/check_four_state $(GATESIM_ARGS) --id $(FOUR_STATE_ID) --report-dir $(REPORT_DIR) \
 	  --work-dir $(GATESIM_DIR)/four_state
 
 # Show each check failing on a netlist copy with a fault made at run time

@@ -1,0 +1,386 @@
+#!/usr/bin/env python3
+# Netlist patch of release 1.1
+
+import argparse
+import collections
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_sim import ALL_ONES, Netlist, load_liberty_functions, pack, simulate
+
+WORDS = 128
+VECTORS = WORDS * 64
+COUNTERS = 32
+COUNTER_BASE = 0x100
+CONTROL = 0x000
+ID = 0x00C
+SPECIAL = [0x000, 0x004, 0x008, 0x00C] + [COUNTER_BASE + 4 * index for index in range(COUNTERS)]
+ADDRESS_FLOP = 'reg_address[{}]$_DFFE_PP_'
+REQUEST_FLOP = 'reg_request$_SDFF_PP0_'
+WRITE_FLOP = 'reg_write$_DFFE_PP_'
+WRITE_DATA_FLOP = 'reg_write_data[{}]$_DFFE_PP_'
+AHB_DATA_FLOP = 'u_ahb.request_write_data[{}]$_DFFE_PP_'
+READ_DATA_FLOP = 'reg_read_data[{}]$_SDFFE_PN0P_'
+PREFIX = 'eco1_'
+# The new flops stay out of the scan chains, so they take the plain flop of synthesis
+NEW_FLOP_MASTER = 'DFFHQNx1_ASAP7_75t_R'
+
+
+def flop_key(flop):
+    return f'cell:{flop}/QN'
+
+
+def draw_bus(generator):
+    address = np.where(generator.random(VECTORS) < 0.5, generator.choice(SPECIAL, VECTORS),
+                       generator.integers(0, 4096, VECTORS))
+    return address, generator.random(VECTORS) < 0.5, generator.random(VECTORS) < 0.5
+
+
+def bus_preset(address, request, write):
+    preset = {}
+    for bit in range(2, 12):
+        preset[flop_key(ADDRESS_FLOP.format(bit))] = ~pack((address >> bit) & 1)
+    preset[flop_key(REQUEST_FLOP)] = ~pack(request)
+    preset[flop_key(WRITE_FLOP)] = ~pack(write)
+    return preset
+
+
+def word_select(address, value):
+    return (address & ~3) == value
+
+
+class Finder:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.flops = netlist.flops()
+        generator = np.random.default_rng(7)
+        self.address, self.request, self.write = draw_bus(generator)
+        self.base = simulate(netlist, WORDS, 1, bus_preset(self.address, self.request, self.write))
+        self.bus_sources = set()
+        for key in bus_preset(self.address, self.request, self.write):
+            self.bus_sources.add(netlist.insts[key[5:-3]][1]['QN'])
+        self.fanout = collections.defaultdict(list)
+        for net in netlist.driver:
+            if not netlist.is_source(net):
+                for value in netlist.inputs_of(net):
+                    self.fanout[value].append(net)
+        self.bus_dependent = set(self.bus_sources)
+        stack = list(self.bus_sources)
+        while stack:
+            net = stack.pop()
+            for user in self.fanout[net]:
+                if user not in self.bus_dependent:
+                    self.bus_dependent.add(user)
+                    stack.append(user)
+        self.by_value = collections.defaultdict(list)
+        for net, value in self.base.items():
+            if net not in self.bus_dependent:
+                self.by_value[value.tobytes()].append(net)
+        self.flop_of_d = collections.defaultdict(list)
+        for flop, pins in self.flops.items():
+            self.flop_of_d[pins['D']].append(flop)
+
+    def qn(self, flop):
+        if flop not in self.flops:
+            raise SystemExit(f'flop {flop} is not in the netlist')
+        return self.flops[flop]['QN']
+
+    def equal_nets(self, target):
+        same = [net for net, value in self.base.items() if np.array_equal(value, target)]
+        inverse = [net for net, value in self.base.items() if np.array_equal(value, ~target)]
+        return same, inverse
+
+    def fan_in(self, nets):
+        cone = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in cone:
+                continue
+            cone.add(net)
+            if not self.netlist.is_source(net):
+                stack.extend(self.netlist.inputs_of(net))
+        return cone
+
+    def reached_flops(self, net):
+        reached = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            reached.update(self.flop_of_d.get(current, []))
+            stack.extend(self.fanout[current])
+        return reached
+
+    # Find where a counter's clear enters its next-state logic
+    def clear_cuts(self, index):
+        address_value = COUNTER_BASE + 4 * index
+        flops = [flop for flop in self.flops if flop.startswith('u_registers.counter[')
+                 and int(flop.split('[')[1].split(']')[0]) // 32 == index]
+        if len(flops) != 32:
+            raise SystemExit(f'counter {index} has {len(flops)} flops, not 32')
+        d_nets = [self.flops[flop]['D'] for flop in flops]
+        cone = self.fan_in(d_nets)
+        clear = self.request & self.write & word_select(self.address, address_value)
+
+        # Redraw the bus wherever the clear stays the same
+        generator = np.random.default_rng(100 + index)
+        address, request, write = draw_bus(generator)
+        keep = clear | (request & write & word_select(address, address_value))
+        address = np.where(keep, self.address, address)
+        request = np.where(keep, self.request, request)
+        write = np.where(keep, self.write, write)
+        redrawn = simulate(self.netlist, WORDS, 1, bus_preset(address, request, write))
+        forced = simulate(self.netlist, WORDS, 1, bus_preset(np.full(VECTORS, address_value),
+                                                            np.ones(VECTORS, bool), np.ones(VECTORS, bool)))
+        dependent = cone & self.bus_dependent
+        for net in d_nets:
+            if not np.array_equal(self.base[net], redrawn[net]):
+                raise SystemExit(f'counter {index}: D net {net} depends on the bus beyond its clear')
+        invariant = {net for net in dependent - self.bus_sources
+                     if np.array_equal(self.base[net], redrawn[net])}
+        cuts = []
+        for net in sorted(invariant):
+            if not any(value in dependent and value not in invariant for value in self.netlist.inputs_of(net)):
+                continue
+            outside = [flop for flop in self.reached_flops(net) if flop not in flops]
+            if outside:
+                raise SystemExit(f'counter {index}: cut net {net} also reaches {outside[0]}')
+            when_cleared = forced[net]
+            if np.all(when_cleared == ALL_ONES):
+                cuts.append({'net': net, 'kind': 'or'})
+            elif np.all(when_cleared == 0):
+                cuts.append({'net': net, 'kind': 'and_not'})
+            else:
+                same = self.by_value.get(when_cleared.tobytes())
+                inverse = self.by_value.get((~when_cleared).tobytes())
+                if same:
+                    cuts.append({'net': net, 'kind': 'select', 'other': sorted(same)[0]})
+                elif inverse:
+                    cuts.append({'net': net, 'kind': 'select_inverted', 'other': sorted(inverse)[0]})
+                else:
+                    raise SystemExit(f'counter {index}: no net gives the cleared value of {net}')
+        if not cuts:
+            raise SystemExit(f'counter {index}: no cut found')
+        return cuts
+
+    # Copy the private fan-in of one flop for a new bit
+    def clone_plan(self, flop, new_flop, substitutions):
+        pins = self.flops[flop]
+        cells = []
+        net_map = {}
+        order = []
+
+        depends = {}
+
+        def depends_on_substitution(net):
+            if net in substitutions:
+                return True
+            if self.netlist.is_source(net):
+                return False
+            if net not in depends:
+                depends[net] = False
+                depends[net] = any(depends_on_substitution(value) for value in self.netlist.inputs_of(net))
+            return depends[net]
+
+        def visit(net):
+            if net in net_map or net in substitutions or not depends_on_substitution(net):
+                return
+            for value in self.netlist.inputs_of(net):
+                visit(value)
+            net_map[net] = PREFIX + new_flop.split('$')[0].replace('.', '_').replace('[', '_').replace(']', '') \
+                + f'_n{len(net_map)}'
+            order.append(net)
+
+        visit(pins['D'])
+        mapping = dict(substitutions)
+        mapping.update(net_map)
+        for net in order:
+            name, _, _ = self.netlist.driver[net]
+            cell, cell_pins = self.netlist.insts[name]
+            connections = {pin: mapping.get(value, value) for pin, value in cell_pins.items()}
+            cells.append({'name': PREFIX + name.strip('_').replace('.', '_'), 'master': cell,
+                          'pins': connections, 'beside': name})
+        flop_cell = NEW_FLOP_MASTER
+        flop_pins = {pin: mapping.get(value, value) for pin, value in pins.items() if pin in ('CLK', 'D')}
+        flop_pins['QN'] = substitutions[pins['QN']]
+        return flop_cell, flop_pins, cells
+
+
+# Name an instance or net as the database holds it
+# Brackets of an escaped Verilog name are escaped there too, those of a port's bus bit are not.
+def odb_name(netlist, name):
+    if name in netlist.ports or name.startswith(PREFIX):
+        return name
+    return name.replace('[', '\\[').replace(']', '\\]')
+
+
+def tcl_list(items):
+    return '{' + ' '.join(str(item) for item in items) + '}'
+
+
+def write_plan(finder, path, source):
+    netlist = finder.netlist
+    request = finder.request
+    write = finder.write
+    address = finder.address
+
+    # Control write and the ID select
+    control_write = pack(request & write & word_select(address, CONTROL))
+    id_select = pack(word_select(address, ID))
+    same, inverse = finder.equal_nets(control_write)
+    control_write_inverted = sorted(inverse, key=lambda net: len(netlist.loads[net]))
+    if not control_write_inverted:
+        raise SystemExit('no net gives the inverse of the CONTROL write')
+    same, inverse = finder.equal_nets(id_select)
+    if not inverse:
+        raise SystemExit('no net gives the inverse of the ID select')
+    id_select_inverted = sorted(inverse, key=lambda net: len(netlist.loads[net]))[0]
+
+    cuts = []
+    for index in range(COUNTERS):
+        found = finder.clear_cuts(index)
+        print(f'counter {index:2d}: ' + ', '.join(f"{cut['net']} ({cut['kind']})" for cut in found))
+        for cut in found:
+            cut['counter'] = index
+        cuts.extend(found)
+
+    # New bit 16 of the write data in both domains
+    ahb_qn = PREFIX + 'ahb_write_data_16_qn'
+    core_qn = PREFIX + 'core_write_data_16_qn'
+    ahb_flop = AHB_DATA_FLOP.format(15)
+    core_flop = WRITE_DATA_FLOP.format(15)
+    port_net = None
+    for net in finder.fan_in([finder.flops[ahb_flop]['D']]):
+        if net == 'hwdata[15]':
+            port_net = net
+    if port_net is None:
+        raise SystemExit('hwdata[15] does not reach its AHB write data flop')
+    ahb_master, ahb_pins, ahb_cells = finder.clone_plan(
+        ahb_flop, AHB_DATA_FLOP.format(16), {'hwdata[15]': 'hwdata[16]', finder.qn(ahb_flop): ahb_qn})
+    core_master, core_pins, core_cells = finder.clone_plan(
+        core_flop, WRITE_DATA_FLOP.format(16), {finder.qn(ahb_flop): ahb_qn, finder.qn(core_flop): core_qn})
+
+    name = lambda value: odb_name(netlist, value)
+    with open(path, 'w') as handle:
+        handle.write(f'# Netlist patch of release 1.1, written by eco/find_cuts.py from {source}\n\n')
+        handle.write(f'set eco_control_write_n {tcl_list([name(control_write_inverted[0])])}\n')
+        handle.write(f'set eco_request_qn {tcl_list([name(finder.qn(REQUEST_FLOP))])}\n')
+        handle.write(f'set eco_id_select_n {tcl_list([name(id_select_inverted)])}\n')
+        for bit in (0, 1):
+            flop = READ_DATA_FLOP.format(bit)
+            handle.write(f'set eco_read_flop({bit}) {tcl_list([name(flop)])}\n')
+            handle.write(f'set eco_read_d({bit}) {tcl_list([name(finder.flops[flop]["D"])])}\n')
+        handle.write('set eco_clear_cuts {\n')
+        for cut in cuts:
+            handle.write('  ' + tcl_list([cut['counter'], tcl_list([name(cut['net'])]), cut['kind'],
+                                          tcl_list([name(cut.get('other', '-'))])]) + '\n')
+        handle.write('}\n')
+        for label, flop, master, pins, cells in (
+                ('ahb', AHB_DATA_FLOP.format(16), ahb_master, ahb_pins, ahb_cells),
+                ('core', WRITE_DATA_FLOP.format(16), core_master, core_pins, core_cells)):
+            beside = ahb_flop if label == 'ahb' else core_flop
+            connections = tcl_list(tcl_list([pin, tcl_list([name(net)])]) for pin, net in sorted(pins.items()))
+            handle.write(f'set eco_flop({label}) ' + tcl_list([tcl_list([name(flop)]), master, tcl_list([name(beside)]),
+                                                             connections]) + '\n')
+            handle.write(f'set eco_clone({label}) {{\n')
+            for cell in cells:
+                connections = tcl_list(tcl_list([pin, tcl_list([name(net)])]) for pin, net in sorted(cell['pins'].items()))
+                handle.write('  ' + tcl_list([cell['name'], cell['master'], tcl_list([name(cell['beside'])]),
+                                              connections]) + '\n')
+            handle.write('}\n')
+    print(f'{len(cuts)} cut nets, {len(ahb_cells) + len(core_cells)} copied cells, wrote {path}')
+
+
+# Compare the next state of every register with the reference netlist
+def compare(netlist, reference, seed):
+    generator = np.random.default_rng(seed)
+    address, request, write = draw_bus(generator)
+    preset = bus_preset(address, request, write)
+    values = simulate(netlist, WORDS, seed, preset)
+    reference_values = simulate(reference, WORDS, seed, preset)
+    flops = netlist.flops()
+    reference_flops = reference.flops()
+    missing = sorted(set(reference_flops) - set(flops))
+    extra = sorted(set(flops) - set(reference_flops))
+    differ = [flop for flop in sorted(set(flops) & set(reference_flops))
+              if not np.array_equal(values[flops[flop]['D']], reference_values[reference_flops[flop]['D']])]
+    outputs = [port for port, direction in reference.ports.items()
+               if direction == 'output' and not port.startswith('scan_out')]
+    differ_outputs = [port for port in outputs if port in values and port in reference_values
+                      and not np.array_equal(values[port], reference_values[port])]
+    print(f'{len(set(flops) & set(reference_flops))} registers compared, {len(differ)} differ, '
+          f'{len(missing)} missing, {len(extra)} extra; {len(outputs)} outputs, {len(differ_outputs)} differ')
+    for flop in differ[:20]:
+        print(f'differs: {flop}')
+    for flop in missing[:20]:
+        print(f'missing: {flop}')
+    for port in differ_outputs[:20]:
+        print(f'output differs: {port}')
+    return not (differ or missing or differ_outputs)
+
+
+# Take one cut gate out of the patched netlist
+def bypass(netlist, gate):
+    if gate not in netlist.insts:
+        raise SystemExit(f'no cell {gate} in {gate}')
+    pins = netlist.insts[gate][1]
+    output, cut = pins['Y'], pins['A']
+    for name, (cell, cell_pins) in netlist.insts.items():
+        for pin, net in cell_pins.items():
+            if net == output and name != gate:
+                cell_pins[pin] = cut
+    netlist.loads[cut].extend(netlist.loads.pop(output, []))
+    print(f'bypassed {gate}: the loads of {output} are on {cut} again')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--lib-dir', default=os.path.join(os.environ.get('FLOW_HOME', ''), 'platforms/asap7/lib/NLDM'))
+    parser.add_argument('--macro-lib', action='append', default=[])
+    sub = parser.add_subparsers(dest='command', required=True)
+    find = sub.add_parser('find')
+    find.add_argument('netlist')
+    find.add_argument('plan')
+    check = sub.add_parser('check')
+    check.add_argument('netlist')
+    check.add_argument('reference')
+    check.add_argument('--seeds', default='1,2')
+    check.add_argument('--bypass', help='a cut gate whose loads go back to its cut net, as a bad input')
+    args = parser.parse_args()
+    cells = load_liberty_functions(args.lib_dir)
+    for path in args.macro_lib:
+        cells.update(load_liberty_functions_file(path))
+    if args.command == 'find':
+        print(f'reading {args.netlist}')
+        finder = Finder(Netlist(args.netlist, cells))
+        write_plan(finder, args.plan, args.netlist)
+    else:
+        print(f'reading {args.netlist} and {args.reference}')
+        netlist = Netlist(args.netlist, cells)
+        if args.bypass:
+            bypass(netlist, args.bypass)
+        reference = Netlist(args.reference, cells)
+        passed = all([compare(netlist, reference, int(seed)) for seed in args.seeds.split(',')])
+        print('PASS' if passed else 'FAIL', 'next-state comparison with the reference netlist')
+        sys.exit(0 if passed else 1)
+
+
+def load_liberty_functions_file(path):
+    import tempfile
+    import shutil
+    folder = tempfile.mkdtemp()
+    shutil.copy(path, os.path.join(folder, os.path.basename(path).replace('.lib', '_SS_.lib')))
+    cells = load_liberty_functions(folder)
+    shutil.rmtree(folder)
+    return cells
+
+
+if __name__ == '__main__':
+    main()
