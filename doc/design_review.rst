@@ -453,3 +453,191 @@ found F13 to F15.
      - Commit ``48cb46a`` upsizes in the ECO stage each clock driver with a
        sink within 5 ps of the bar before the reroute.
      - sign-off clocks check of r28 and of r28b
+
+Release 1.1 review
+------------------
+
+Release 1.1 (CONTROL[16] COUNTER_CLEAR and ID 0x54584302) was reviewed
+before its ECO ran, by a reviewer who read only the requirements, the
+interface specification and the plan's section on the release 1.1 ECO. The
+review looked in particular at the OVERFLOW counters' crossing from the tap
+clocks, a clear during a core reset, and an AHB write in the first cycle
+after hresetn. It gave findings E1 to E22. Bench runs named below are runs
+of the release 1.1 bench (the patched copy of the top-level testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - TIMEOUT is specified as taking the written word as a number, yet write
+       data bit 16 has no flop in 1.0, so bits above 4 cannot take part. A
+       write of 0x00010006 stores 6, not 24.
+     - medium
+     - The register takes bits [4:0] alone in both releases. The interface
+       specification now says so; the 1.0 text was wrong, the 1.0 design
+       is not changed.
+     - test=registers (TIMEOUT writes with high bits set)
+   * - E2
+     - The plan counted 44 loads on the clear, but the 37 OR and 11 select
+       gates and the inverter make 49, so the clear needs five buffers, not
+       four.
+     - low
+     - The plan's size is recounted (81 cells); the goals follow from it.
+     - ECO stage report
+   * - E3
+     - Random vectors never hold a saturated counter or a long carry, so the
+       finder's choice of a select's cleared value and the next-state
+       comparison cannot tell ``event`` from ``event & !saturated``.
+     - high
+     - The comparison gives each counter all ones, all ones but bit 0, or a
+       run of ones in half of its vectors. It failed the first ECO trial on
+       bit 0 of seven counters, whose select took a value that is wrong
+       once the counter saturates. The finder now takes a select value only
+       where it also holds with the counters in those states. It finds the
+       cut itself with random counters, since with biased ones the
+       saturation logic's quiet nets look like functions of the clear.
+       Sign-off's equivalence check is the proof.
+     - ``eco/find_cuts.py check`` (three seeds), sign-off equiv
+   * - E4
+     - The clear is a NOR of the CONTROL write's inverse and bit 16's QN, which
+       is right only if the copied D logic keeps bit 15's polarity.
+     - medium
+     - The copy keeps bit 15's cells and polarity, and the comparison checks
+       the next state of every register.
+     - test=registers (CONTROL writes with bit 16 clear keep the counters),
+       ``eco/find_cuts.py check``
+   * - E5
+     - If bit 15's flops had a reset, plain copies would not match the
+       patched RTL, and a reset could leave bit 16 set alone.
+     - low
+     - Bit 15's flops have no reset (``_DFFE_PP_``) and bit 16's take the
+       same kind; the equivalence check matches them by name.
+     - sign-off equiv
+   * - E6
+     - A write abandoned by hresetn might take part of its effect, such as
+       the enables without the clear.
+     - medium
+     - The core takes address and data in one cycle from registers that are
+       held stable through the handshake, so it takes all or nothing. The
+       specification now says so.
+     - test=registers (a CONTROL write with bit 16 set, hresetn asserted
+       0.1 ns to 4.6 ns into its data phase in 0.5 ns steps, with no traffic)
+   * - E7
+     - "A few core cycles" for OVERFLOW gives the bench no bound, and two
+       drops in flight across the crossing could read 2 after a clear.
+     - medium
+     - Each port sends at most one record every four tap cycles, so at most
+       one drop is in flight. The bench counts events from 200 ns before
+       the clear, an assumption of the bench, not a figure of the
+       specification.
+     - test=registers (bounds after a clear in mid-traffic)
+   * - E8
+     - "Snapshot" promises a consistent end, but the 32 reads are separate
+       transfers.
+     - low
+     - The specification now says that the counters go on counting
+       between the reads.
+     - none needed
+   * - E9
+     - "Reads 1" holds only until the next event, and MATCH lags its pair.
+     - low
+     - Reworded as "holds 1 after that cycle"; the MATCH lag is stated
+       beside the OVERFLOW one.
+     - test=registers (equal counts after a single and an all clear)
+   * - E10
+     - The specification does not say whether a counter write and a
+       clear-all can meet in one cycle.
+     - low
+     - Transfers are taken one at a time, so they cannot; now stated.
+     - none needed
+   * - E11
+     - A CONTROL write while hresetn is low gets OKAY, and the 1.1 text did
+       not say whether it clears anything.
+     - medium
+     - A bench case with a transfer during hresetn showed the 1.0 slave
+       answering with hreadyout low and an ERROR for one cycle, against the
+       hresetn row, though the write was not taken. AHB-Lite requires an
+       idle bus while its reset is asserted, so the specification now states
+       that, and such a transfer is outside it. The 1.0 slave is not changed.
+     - not covered (outside the specification); listed in the release notes
+   * - E12
+     - Back-to-back ID reads, or an ID read after a counter read, could read
+       0x54584300 if the ID gate took bit 0's flop output instead of its
+       next state.
+     - medium
+     - The AO21 takes bit 0's 1.0 next-state net, which is 1 in every ID read
+       cycle unless the core is in reset.
+     - test=registers (repeated ID reads)
+   * - E13
+     - ID's format is not defined, and CONTROL[16] is a write action in an
+       RW register.
+     - low
+     - ID is now [31:8] 0x545843 and [7:0] the release; the CONTROL row
+       says that a 1 clears and the bit reads 0.
+     - test=registers
+   * - E14
+     - Software for 1.0 that writes CONTROL = 0xFFFFFFFF now clears every
+       counter.
+     - medium
+     - Stated in the specification, with the rule to write 0 to reserved
+       bits.
+     - test=registers (CONTROL = 0xFFFFFFFF)
+   * - E15
+     - The ECO stage only reports timing, while the clear fans out to all
+       counters and the copies load 1.0 nets.
+     - medium
+     - The ECO's timing is reported before and after in both modes, and
+       sign-off times every path; a miss is repaired on the routed
+       database.
+     - ``eco1-timing`` reports, sign-off slack
+   * - E16
+     - The new bit's crossing from hclk to core_clk may be unconstrained.
+     - low
+     - The crossing's maximum delay is set between the clocks, not per
+       register, so it covers bit 16.
+     - sign-off crossings and exceptions
+   * - E17
+     - The plan says both that a cell takes an exact run of fillers and that
+       filler goes back into gaps.
+     - low
+     - Exact runs are taken first, with a filler kept on each side of the
+       cell, and a wider run where no exact one lies near; its gap is
+       refilled.
+     - ECO stage report
+   * - E18
+     - "Twice the estimate" has no stated basis, and the figures may count
+       refilled filler and rerouted neighbours.
+     - low
+     - The goals are the issue's rule applied to the plan's estimates; the
+       counted figures are sign-off's, which include both.
+     - sign-off goals
+   * - E19
+     - The two new flops are outside the scan chains.
+     - medium
+     - Accepted: stitching them would rewire chains of the signed-off
+       layout. Their faults and those of the clear are not controllable by
+       scan.
+     - scan shift check on the ECO database (chains unchanged)
+   * - E20
+     - The cut table names generated nets of one 1.0 build.
+     - low
+     - The finder runs in every build and the stage stops when a counter has
+       no cut; the table names the nets of the build of record.
+     - ECO stage
+   * - E21
+     - Saturation cannot be reached by the bench (4.3e9 events).
+     - medium
+     - Not testable from the ports. The comparison's biased counters and
+       sign-off's equivalence cover it.
+     - ``eco/find_cuts.py check``, sign-off equiv
+   * - E22
+     - The ECO's limits file could drift from the block's.
+     - low
+     - Sign-off's lock check compares it with the locked copy.
+     - sign-off lock

@@ -508,15 +508,15 @@ access completes on the AHB port.
      - RW
      - [7:0] PORT_ENABLE, one bit per port. [15:8] PORT_ROLE, one bit per
        port, 1 when the port's direction flows into the switch (insert).
-       [16] COUNTER_CLEAR, release 1.1 only: write 1 to clear every counter,
-       reads 0 (reserved in release 1.0).
+       [16] COUNTER_CLEAR, release 1.1 only: a write of 1 clears every
+       counter, and the bit reads 0 (reserved in release 1.0).
      - 0
    * - 0x004
      - TIMEOUT
      - RW
-     - [4:0] EXPONENT, the timeout is 2^EXPONENT ns. The written word is
-       taken as a number, so a value below 6 stores 6 and a value above 24
-       stores 24.
+     - [4:0] EXPONENT, the timeout is 2^EXPONENT ns. Bits [4:0] of the
+       written word are taken as a number, so a value below 6 stores 6 and a
+       value above 24 stores 24. Bits [31:5] are ignored.
      - 20
    * - 0x008
      - STATUS
@@ -527,7 +527,8 @@ access completes on the AHB port.
    * - 0x00C
      - ID
      - RO
-     - 0x54584301 in release 1.0, 0x54584302 in release 1.1
+     - [31:8] 0x545843 ("TXC"), [7:0] the release, 0x01 for 1.0 and 0x02
+       for 1.1
      - the same
    * - 0x100 + 4p
      - MATCH[p]
@@ -622,25 +623,37 @@ Release 1.1
 -----------
 
 Software reads the 32 counters (MATCH, MISS, CONFLICT and OVERFLOW of each
-port) as one snapshot. Release 1.0 can clear them only one write at a time.
-Release 1.1 adds a clear of all of them in one write, and a new ID value:
+port) as one set. Release 1.0 can clear them only one write at a time, 32
+writes apart. Release 1.1 adds a clear of all of them in one write, so that
+every counter starts from the same core cycle, and a new ID value. The reads
+that follow are still 32 separate transfers, and the counters go on counting
+between them.
 
 * CONTROL[16] COUNTER_CLEAR. A write to CONTROL with bit 16 set clears every
   counter of every port in the core cycle in which a write to one counter
   clears it. That is the same cycle for all 32 counters. An event in that
   cycle is counted after the clear, as for a single counter, so that counter
-  reads 1. An OVERFLOW[p] event reaches its counter a few core cycles after
-  the drop, so a drop just before the write may be counted before the clear
-  (and lost) or after it (and read as 1); either is allowed.
+  holds 1 after that cycle. A MATCH[p] event reaches its counter by the
+  second core cycle after the pair first shows pair_valid, and an OVERFLOW[p]
+  event a few core cycles after the drop, because it crosses from the tap
+  clock. An event that happens just before the write may therefore be
+  counted before the clear (and cleared) or after it (and counted); either
+  is allowed.
+* Transfers are taken one at a time, so a write to one counter and a
+  CONTROL write never reach the registers in the same core cycle.
 * The same write sets PORT_ENABLE and PORT_ROLE to bits [7:0] and [15:8] of
   the written word exactly as in release 1.0, whatever bit 16 holds. A CONTROL
   write with bit 16 clear leaves the counters alone.
-* Bit 16 of CONTROL always reads 0.
+* Bit 16 of CONTROL always reads 0. Software written for release 1.0 that
+  writes 1 to reserved bits of CONTROL clears every counter on release 1.1.
+  Write 0 to reserved bits.
 * ID reads 0x54584302, so that software can tell 1.1 from 1.0 (0x54584301).
 * A CONTROL write while core_rst_n is asserted gets ERROR and clears nothing,
   as every transfer does then; the reset itself clears the counters. A
   transfer that hresetn abandons may or may not have taken effect, as in
-  release 1.0, so its clear may or may not have happened. An access that
+  release 1.0. If it did, its enables, roles and clear all took effect
+  together, because the core takes the whole word in one cycle. An access
+  that
   gets ERROR (for example one that starts in the first hclk cycle after
   core_rst_n rises, or before the fifth rising hclk edge after hresetn rises)
   clears nothing.
@@ -693,6 +706,10 @@ Below, a reset ends when its port rises.
      - A transfer that starts before the fifth rising hclk edge after
        hresetn rises gets ERROR. The slave takes transfers from that edge.
        Registers keep their values.
+
+While hresetn is asserted the bus must be idle (htrans IDLE), as AHB-Lite
+requires of a master in reset. A transfer offered during hresetn is outside
+this specification.
 
 Pairs that would have come from records lost in a reset never appear, and
 their inserted requests age out. The loss marks make inserts and pairs

@@ -849,7 +849,10 @@ such nets on every path from the bus form the cut, and the flops' inputs must
 be among the unchanged nets, or the finder stops. A third simulation forces
 the clear. A cut net that then reads 1 gets an OR with the new clear, one that
 reads 0 an AND with its inverse, and any other a select (AO22) of its cleared
-value, which the finder finds on a 1.0 net outside the bus. A cut net that
+value, which the finder finds on a 1.0 net outside the bus. Random flops
+almost never hold a saturated counter, so a select value must also hold in a
+run in which half of each counter's vectors are all ones, all ones but bit 0,
+or a run of ones from bit 0. A cut net that
 reaches any flop outside its counter also stops the finder. The clear itself is
 ``NOR2(control_write_n, reg_write_data[16] QN)``, where ``control_write_n`` is
 the 1.0 net that the finder matches with the inverse of a CONTROL write (it
@@ -943,8 +946,9 @@ The cut nets of release 1.0 are:
      - ``_038812_`` (AND), ``_038817_`` (OR)
 
 A comparison of every register's next state and every output, by the same
-simulation, between the ECO's netlist and the patched RTL's synthesized
-netlist must pass before the stage keeps its database
+simulation with the counters biased in the same way, between the ECO's
+netlist and the patched RTL's synthesized netlist must pass before the stage
+keeps its database
 (``eco/find_cuts.py check``). It fails when one cut gate is taken out again
 (``make eco1-check-fault``). Sign-off's equivalence check is the proof.
 
@@ -953,10 +957,13 @@ Size of the change
 
 The finder gives 55 cut nets (37 OR, 7 AND and 11 select gates) and 11 copied
 cells. With the two flops, the two clear gates, four ID gates and one BUFx4f
-for every 12 loads of the clear and its inverse (44 and 18 loads, so six
-buffers), the change is about 80 cells. They replace filler cells, and a place
-is taken where a run of fillers is exactly as wide as the cell, so the change
-adds no filler. The nets that it touches are the 55 cut nets and their 55 new
+for every 12 loads of the clear and its inverse (49 loads, the 37 OR and 11
+select gates and the inverter, and 18 loads, so seven buffers), the change is
+81 cells. They replace filler cells. A run of fillers exactly as wide as the
+cell is taken first, with a filler left on each side so that no 1.0 cell
+loses the access to its pins, and a wider run only where no exact one lies
+near, whose gap is filled again. Sign-off counts such new filler as added
+cells. The nets that it touches are the 55 cut nets and their 55 new
 nets, the nets that gain or lose a load (the clear's sources, the 11 select
 inputs, the ID and read data nets, the bit 15 enables, hwdata[16] and two
 clock leaves) and the new internal nets, about 160 in all. The ECO's goals are
@@ -973,8 +980,8 @@ set from these estimates:
      - at most 0
      - no 1.0 cell moves
    * - cells_added
-     - at most 160
-     - twice the 80 cells of the change
+     - at most 162
+     - twice the 81 cells of the change
    * - nets_rerouted
      - at most 320
      - twice the 160 nets that the change touches
@@ -984,8 +991,8 @@ Placement and routing
 
 ``eco/eco1.tcl`` is the ECO stage. It reads the 1.0 final database, starts an
 incremental global route, adds and connects the cells, and places each new cell
-on the filler sites nearest the 1.0 cell that it joins, taking out only the
-fillers that it covers. The clear and its inverse are then split into groups
+on the filler sites nearest the 1.0 cell that it joins, as above, taking out
+only the fillers that it covers. The clear and its inverse are then split into groups
 of at most 12 nearby loads, each behind a buffer. The wires of every net whose
 pins changed are taken off, the incremental global route routes those nets
 alone, and the detailed router routes every net that has no wires. Filler goes

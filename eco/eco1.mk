@@ -52,7 +52,11 @@ eco1-cases: $(ECO1_DESIGN)
 	@rm -rf $(ECO1_DIR)/cases_patched
 
 # Synthesize the patched RTL on its own, as the reference of the equivalence check
-$(ECO1_NETLIST): $(ECO1_DESIGN)
+$(ECO1_STAMPS)/synth.sum: $(ECO1_DESIGN) FORCE
+	$(call update_stamp,$@,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)) $(ECO1_SRC)/design.json \
+	  $(ECO1_SRC)/flow/common.tcl $(ECO1_SRC)/flow/synth.tcl $(ECO1_SRC)/flow/abc_delay.script,PREFETCH_DEPTH=$(PREFETCH_DEPTH))
+
+$(ECO1_NETLIST): $(ECO1_STAMPS)/synth.sum
 	$(call run_logged,$(ECO1_LOGS)/1_synth.log,$(ECO1_ENV) $(YOSYS) -c $(ECO1_SRC)/flow/synth.tcl)
 	@grep -E ' cells$$|Chip area' $(ECO1_REPORTS)/synth_cells.txt
 
@@ -68,10 +72,10 @@ $(ECO1_PLAN): $(ECO1_STAMPS)/plan.sum
 
 # Edit, place and route the change on the 1.0 routed database
 # The stage's database is kept only when the patched netlist matches the patched RTL's.
-$(ECO1_STAMPS)/eco1.sum: $(ECO1_START_DB) $(ECO1_PLAN) FORCE
-	$(call update_stamp,$@,$(ECO1_START_DB) $(ECO1_PLAN) $(FLOW_COMMON) eco/eco1.tcl,)
+$(ECO1_STAMPS)/eco1.sum: $(ECO1_START_DB) $(ECO1_PLAN) $(ECO1_NETLIST) FORCE
+	$(call update_stamp,$@,$(ECO1_START_DB) $(ECO1_PLAN) $(ECO1_NETLIST) $(FLOW_COMMON) eco/eco1.tcl,)
 
-$(ECO1_DB): $(ECO1_STAMPS)/eco1.sum $(ECO1_NETLIST)
+$(ECO1_DB): $(ECO1_STAMPS)/eco1.sum
 	@rm -f $@
 	$(call run_logged,$(ECO1_LOGS)/eco1.log,$(ECO1_ENV) ECO_START_DB=$(ECO1_START_DB) ECO_PLAN=$(ECO1_PLAN) \
 	  $(OPENROAD_RUN) eco/eco1.tcl)

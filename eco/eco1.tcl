@@ -35,6 +35,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_route -start_incremental -allow_congestion
 
 # Netlist edit helpers
+# A new cell never takes the name of a net, since a netlist reader can not hold both.
 set touched_nets [dict create]
 set new_cells {}
 
@@ -121,9 +122,9 @@ set core_qn [lindex [lsearch -inline -index 0 [lindex $eco_flop(core) 3] QN] 1]
 
 # Add the clear of every counter
 # The clear is the CONTROL write with bit 16 set, whose inverse is the 1.0 net eco_control_write_n.
-add_cell eco1_clear_all NOR2x2_ASAP7_75t_R [list A $eco_control_write_n B $core_qn Y eco1_clear_all] \
+add_cell eco1_clear_all_nor NOR2x2_ASAP7_75t_R [list A $eco_control_write_n B $core_qn Y eco1_clear_all] \
   [driver_of $eco_control_write_n]
-add_cell eco1_clear_all_n INVx2_ASAP7_75t_R [list A eco1_clear_all Y eco1_clear_all_n] \
+add_cell eco1_clear_all_inv INVx2_ASAP7_75t_R [list A eco1_clear_all Y eco1_clear_all_n] \
   [driver_of $eco_control_write_n]
 
 # Cut each counter's clear where the finder found it
@@ -169,18 +170,24 @@ note [format "Counter clear: %d cut nets (%d OR, %d AND with the inverse, %d sel
 # is in reset, and that of bit 1 is 0 (ID 0x54584301 in 1.0), so bit 0's value moves to bit 1.
 set read_flop0 [$block findInst $eco_read_flop(0)]
 set read_flop1 [$block findInst $eco_read_flop(1)]
-add_cell eco1_id_hit NOR2x1_ASAP7_75t_R [list A $eco_request_qn B $eco_id_select_n Y eco1_id_hit] $read_flop0
-add_cell eco1_id_hit_n OR2x2_ASAP7_75t_R [list A $eco_request_qn B $eco_id_select_n Y eco1_id_hit_n] $read_flop0
+add_cell eco1_id_hit_nor NOR2x1_ASAP7_75t_R [list A $eco_request_qn B $eco_id_select_n Y eco1_id_hit] $read_flop0
+add_cell eco1_id_hit_or OR2x2_ASAP7_75t_R [list A $eco_request_qn B $eco_id_select_n Y eco1_id_hit_n] $read_flop0
 foreach bit {0 1} {
   set d_net($bit) $eco_read_d($bit)
   [[set read_flop$bit] findITerm D] disconnect
   dict set touched_nets $d_net($bit) 1
 }
-add_cell eco1_id_bit0 AND2x2_ASAP7_75t_R [list A $d_net(0) B eco1_id_hit_n Y eco1_id_bit0] $read_flop0
-add_cell eco1_id_bit1 AO21x1_ASAP7_75t_R [list A1 $d_net(0) A2 eco1_id_hit B $d_net(1) Y eco1_id_bit1] $read_flop1
+add_cell eco1_id_bit0_and AND2x2_ASAP7_75t_R [list A $d_net(0) B eco1_id_hit_n Y eco1_id_bit0] $read_flop0
+add_cell eco1_id_bit1_ao21 AO21x1_ASAP7_75t_R [list A1 $d_net(0) A2 eco1_id_hit B $d_net(1) Y eco1_id_bit1] $read_flop1
 [$read_flop0 findITerm D] connect [net_of eco1_id_bit0]
 [$read_flop1 findITerm D] connect [net_of eco1_id_bit1]
 note [format "Logic of the change: %d cells" [llength $new_cells]]
+
+# Stop here for a netlist to compare, when asked
+if {[info exists ::env(ECO_NETLIST_ONLY)]} {
+  write_verilog $::env(ECO_NETLIST_ONLY)
+  exit
+}
 
 # Collect the filler runs of each row
 set fillers [dict create]
@@ -308,7 +315,7 @@ proc buffer_loads {net_name max_fanout master} {
   }
   set index 0
   foreach group $done {
-    set buffer_net ${net_name}_buffer$index
+    set buffer_net ${net_name}_buffered$index
     set buffer [add_cell ${net_name}_buffer$index $master [list A $net_name Y $buffer_net]]
     set x 0
     set y 0
@@ -344,9 +351,26 @@ note [format "Nets of the change: %d, %d of them with 1.0 wires taken off" [dict
 
 # Route the changed nets globally, then in detail
 global_route -end_incremental -allow_congestion -verbose
+write_db [stage_file 8_eco1_global_route.odb]
+# Take the clock nets' double-spacing rule off while the router runs
+# With the rule on, the router reads about 50 spacing violations between the 1.0 clock wires
+# and the supply rails, which meet the kit's rules, rips up 1.0 nets to mend them, and stops
+# with DRT-1231 on an untouched scan enable pin. The rule goes back on afterwards.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
 set route_start [clock seconds]
 set drc_file [file join $reports_dir eco1_drc.rpt]
 detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+foreach entry $rule_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {

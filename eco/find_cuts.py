@@ -21,6 +21,7 @@ SPECIAL = [0x000, 0x004, 0x008, 0x00C] + [COUNTER_BASE + 4 * index for index in 
 ADDRESS_FLOP = 'reg_address[{}]$_DFFE_PP_'
 REQUEST_FLOP = 'reg_request$_SDFF_PP0_'
 WRITE_FLOP = 'reg_write$_DFFE_PP_'
+COUNTER_PRESET = {}
 WRITE_DATA_FLOP = 'reg_write_data[{}]$_DFFE_PP_'
 AHB_DATA_FLOP = 'u_ahb.request_write_data[{}]$_DFFE_PP_'
 READ_DATA_FLOP = 'reg_read_data[{}]$_SDFFE_PN0P_'
@@ -39,8 +40,40 @@ def draw_bus(generator):
     return address, generator.random(VECTORS) < 0.5, generator.random(VECTORS) < 0.5
 
 
-def bus_preset(address, request, write):
+# Give the counters their rare states in the comparison
+# Random flops almost never hold a saturated counter or a long carry, so a quarter of the
+# vectors of each counter hold all ones, an eighth all ones but bit 0, and an eighth a run of
+# ones from bit 0. The finder leaves them random: with them, low-activity nets of the
+# saturation logic look like functions of the clear, and the cut grows.
+def counter_values(seed):
+    generator = np.random.default_rng(seed)
+    values = []
+    for _ in range(COUNTERS):
+        kind = generator.random(VECTORS)
+        run = (np.uint64(1) << generator.integers(1, 32, VECTORS).astype(np.uint64)) - np.uint64(1)
+        value = generator.integers(0, 2**32, VECTORS, dtype=np.uint64)
+        value = np.where(kind < 0.25, np.uint64(0xFFFFFFFF), value)
+        value = np.where((kind >= 0.25) & (kind < 0.375), np.uint64(0xFFFFFFFE), value)
+        value = np.where((kind >= 0.375) & (kind < 0.5), run, value)
+        values.append(value)
+    return values
+
+
+COUNTER_VALUES = counter_values(11)
+
+
+def counter_preset(flops):
     preset = {}
+    for flop in flops:
+        if flop.startswith('u_registers.counter['):
+            index = int(flop.split('[')[1].split(']')[0])
+            bits = (COUNTER_VALUES[index // 32] >> np.uint64(index % 32)) & np.uint64(1)
+            preset[flop_key(flop)] = ~pack(bits.astype(bool))
+    return preset
+
+
+def bus_preset(address, request, write):
+    preset = dict(COUNTER_PRESET)
     for bit in range(2, 12):
         preset[flop_key(ADDRESS_FLOP.format(bit))] = ~pack((address >> bit) & 1)
     preset[flop_key(REQUEST_FLOP)] = ~pack(request)
@@ -79,9 +112,19 @@ class Finder:
         for net, value in self.base.items():
             if net not in self.bus_dependent:
                 self.by_value[value.tobytes()].append(net)
+
+        # Run the same bus with the counters in their rare states, to choose select values
+        self.counter_preset = counter_preset(self.flops)
+        self.saturating = simulate(netlist, WORDS, 1, self.with_counters(
+            bus_preset(self.address, self.request, self.write)))
         self.flop_of_d = collections.defaultdict(list)
         for flop, pins in self.flops.items():
             self.flop_of_d[pins['D']].append(flop)
+
+    def with_counters(self, preset):
+        preset = dict(preset)
+        preset.update(self.counter_preset)
+        return preset
 
     def qn(self, flop):
         if flop not in self.flops:
@@ -137,8 +180,9 @@ class Finder:
         request = np.where(keep, self.request, request)
         write = np.where(keep, self.write, write)
         redrawn = simulate(self.netlist, WORDS, 1, bus_preset(address, request, write))
-        forced = simulate(self.netlist, WORDS, 1, bus_preset(np.full(VECTORS, address_value),
-                                                            np.ones(VECTORS, bool), np.ones(VECTORS, bool)))
+        forced_bus = bus_preset(np.full(VECTORS, address_value), np.ones(VECTORS, bool), np.ones(VECTORS, bool))
+        forced = simulate(self.netlist, WORDS, 1, forced_bus)
+        forced_saturating = simulate(self.netlist, WORDS, 1, self.with_counters(forced_bus))
         dependent = cone & self.bus_dependent
         for net in d_nets:
             if not np.array_equal(self.base[net], redrawn[net]):
@@ -158,8 +202,12 @@ class Finder:
             elif np.all(when_cleared == 0):
                 cuts.append({'net': net, 'kind': 'and_not'})
             else:
-                same = self.by_value.get(when_cleared.tobytes())
-                inverse = self.by_value.get((~when_cleared).tobytes())
+                # The other net must give the cleared value with the counters saturated too
+                saturated = forced_saturating[net]
+                same = [other for other in self.by_value.get(when_cleared.tobytes(), [])
+                        if np.array_equal(self.saturating[other], saturated)]
+                inverse = [other for other in self.by_value.get((~when_cleared).tobytes(), [])
+                           if np.array_equal(self.saturating[other], ~saturated)]
                 if same:
                     cuts.append({'net': net, 'kind': 'select', 'other': sorted(same)[0]})
                 elif inverse:
@@ -300,6 +348,8 @@ def write_plan(finder, path, source):
 
 # Compare the next state of every register with the reference netlist
 def compare(netlist, reference, seed):
+    COUNTER_PRESET.clear()
+    COUNTER_PRESET.update(counter_preset(reference.flops()))
     generator = np.random.default_rng(seed)
     address, request, write = draw_bus(generator)
     preset = bus_preset(address, request, write)

@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -10,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--mark", action="append", default=[], help="regular expression of component names to mark")
 arguments = parser.parse_args()
 
 # Read the placed DEF with the kit LEFs where they lie
@@ -51,6 +53,22 @@ top.shapes(outline).clear()
 die_layer = layout.layer(db.LayerInfo(235, 0, "DIE"))
 top.shapes(die_layer).insert(die)
 
+# Mark the components named, each with a square of 2 um around its origin
+if arguments.mark:
+    patterns = [re.compile(pattern) for pattern in arguments.mark]
+    with open(arguments.def_file) as stream:
+        text = stream.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    mark_layer = layout.layer(db.LayerInfo(236, 0, "MARK"))
+    marked = 0
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M):
+        if any(pattern.search(name) for pattern in patterns):
+            center = db.DPoint(int(x) / units, int(y) / units)
+            top.shapes(mark_layer).insert(db.DBox(center.x - 1, center.y - 1, center.x + 1, center.y + 1))
+            marked += 1
+    print(f"Marked {marked} components")
+
 # Choose the layers to draw
 # Cell outlines show the placement density, the macros show by their M4 supply rails, and
 # the pins show as ticks on the die edge.
@@ -61,6 +79,7 @@ styles = {
     "M4.OBS": (0x404040, 0x606060, 0),
     "M5.PIN": (0xd02020, 0xd02020, 0),
     "M6.PIN": (0xd02020, 0xd02020, 0),
+    "MARK": (0xe00000, 0xff2020, 0),
 }
 view.clear_layers()
 for name, (frame, fill, pattern) in styles.items():

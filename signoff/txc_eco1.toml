@@ -30,6 +30,19 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "to be filled"
 
+# Goals of the ECO, from the size of the change in the plan
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 162
+
+[[goal]]
+figure = "nets_rerouted"
+max = 320
+
 # Modes
 [[mode]]
 name = "func"
