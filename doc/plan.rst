@@ -853,10 +853,14 @@ value, which the finder finds on a 1.0 net outside the bus. Random flops
 almost never hold a saturated counter, so a select value must also hold in a
 run in which half of each counter's vectors are all ones, all ones but bit 0,
 or a run of ones from bit 0. A cut net that
-reaches any flop outside its counter also stops the finder. The clear itself is
-``NOR2(control_write_n, reg_write_data[16] QN)``, where ``control_write_n`` is
-the 1.0 net that the finder matches with the inverse of a CONTROL write (it
-loads the PORT_ENABLE and PORT_ROLE flops).
+reaches any flop outside its counter also stops the finder. The clear itself
+is decoded from the register interface flops, the address of CONTROL (bits
+[11:2] all 0), the request, the write and write data bit 16, in five LVT
+gates. A first version took it from the 1.0 net that gives the inverse of a
+CONTROL write, which the PORT_ENABLE and PORT_ROLE flops load. That net
+comes at the end of the read path's deep decode, and with the clear behind
+it the counters missed setup by 235 ps at SS (``runs/r36_eco1.rst``). The
+cut gates are LVT too, since each adds a stage to a 1.0 path.
 
 In the cycle that captures an ID read, the next state of ``reg_read_data[0]``
 is 1 unless the core is in reset, and that of ``reg_read_data[1]`` is 0. The
@@ -958,8 +962,9 @@ Size of the change
 The finder gives 55 cut nets (37 OR, 7 AND and 11 select gates) and 11 copied
 cells. With the two flops, the two clear gates, four ID gates and one BUFx4f
 for every 12 loads of the clear and its inverse (49 loads, the 37 OR and 11
-select gates and the inverter, and 18 loads, so seven buffers), the change is
-81 cells. They replace filler cells. A run of fillers exactly as wide as the
+select gates and the inverter, and 18 loads, so seven buffers), the change
+was estimated at 81 cells before the first run. The clear's own decode later
+took six gates in place of two, so the change is 85 cells. They replace filler cells. A run of fillers exactly as wide as the
 cell is taken first, with a filler left on each side so that no 1.0 cell
 loses the access to its pins, and a wider run only where no exact one lies
 near, whose gap is filled again. Sign-off counts such new filler as added

@@ -67,6 +67,7 @@ $(ECO1_STAMPS)/plan.sum: $(ECO1_START_NETLIST) FORCE
 	$(call update_stamp,$@,$(ECO1_START_NETLIST) eco/find_cuts.py eco/netlist_sim.py,)
 
 $(ECO1_PLAN): $(ECO1_STAMPS)/plan.sum
+	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
 	$(call run_logged,$(ECO1_LOGS)/eco1_plan.log,$(ECO1_FINDER) find $(ECO1_START_NETLIST) $@)
 	@tail -1 $(ECO1_LOGS)/eco1_plan.log
 

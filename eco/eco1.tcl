@@ -121,13 +121,23 @@ foreach domain {ahb core} {
 set core_qn [lindex [lsearch -inline -index 0 [lindex $eco_flop(core) 3] QN] 1]
 
 # Add the clear of every counter
-# The clear is the CONTROL write with bit 16 set, whose inverse is the 1.0 net eco_control_write_n.
-add_cell eco1_clear_all_nor NOR2x2_ASAP7_75t_R [list A $eco_control_write_n B $core_qn Y eco1_clear_all] \
-  [driver_of $eco_control_write_n]
-add_cell eco1_clear_all_inv INVx2_ASAP7_75t_R [list A eco1_clear_all Y eco1_clear_all_n] \
-  [driver_of $eco_control_write_n]
+# The clear is the CONTROL write with bit 16 set, decoded from the register interface flops
+# (address 0, request, write, bit 16) in LVT. The 1.0 net of the CONTROL write arrives after
+# the deep decode of the read path, and a clear taken from it missed setup by 235 ps at SS.
+lassign $eco_address_qn a2 a3 a4 a5 a6 a7 a8 a9 a10 a11
+set beside [driver_of $core_qn]
+add_cell eco1_clear_address_low AND4x1_ASAP7_75t_L [list A $a2 B $a3 C $a4 D $a5 Y eco1_address_low] $beside
+add_cell eco1_clear_address_mid AND4x1_ASAP7_75t_L [list A $a6 B $a7 C $a8 D $a9 Y eco1_address_mid] $beside
+add_cell eco1_clear_request_nor NOR3x1_ASAP7_75t_L [list A $eco_request_qn B $eco_write_qn C $core_qn \
+  Y eco1_clear_request] $beside
+add_cell eco1_clear_address_and AND2x2_ASAP7_75t_L [list A eco1_address_low B eco1_address_mid \
+  Y eco1_address_low_mid] $beside
+add_cell eco1_clear_all_and AND4x1_ASAP7_75t_L [list A eco1_address_low_mid B $a10 C $a11 D eco1_clear_request \
+  Y eco1_clear_all] $beside
+add_cell eco1_clear_all_inv INVx2_ASAP7_75t_L [list A eco1_clear_all Y eco1_clear_all_n] $beside
 
 # Cut each counter's clear where the finder found it
+# The gates are LVT, since each adds a stage to a 1.0 path from the address decode.
 # A cut net that is 1 whenever the counter clears takes an OR with the new clear, one that is 0
 # takes an AND with its inverse, and any other takes the value that the finder read off a 1.0
 # net in the cleared cycle.
@@ -140,19 +150,19 @@ foreach cut $eco_clear_cuts {
   move_loads $net_name $new_name
   switch $kind {
     or {
-      add_cell $name OR2x2_ASAP7_75t_R [list A $net_name B eco1_clear_all Y $new_name] $beside
+      add_cell $name OR2x2_ASAP7_75t_L [list A $net_name B eco1_clear_all Y $new_name] $beside
     }
     and_not {
-      add_cell $name AND2x2_ASAP7_75t_R [list A $net_name B eco1_clear_all_n Y $new_name] $beside
+      add_cell $name AND2x2_ASAP7_75t_L [list A $net_name B eco1_clear_all_n Y $new_name] $beside
     }
     select {
-      add_cell $name AO22x1_ASAP7_75t_R \
+      add_cell $name AO22x1_ASAP7_75t_L \
         [list A1 eco1_clear_all A2 $other B1 eco1_clear_all_n B2 $net_name Y $new_name] $beside
       dict set touched_nets $other 1
     }
     select_inverted {
       add_cell ${name}_inv INVx1_ASAP7_75t_R [list A $other Y ${name}_other] $beside
-      add_cell $name AO22x1_ASAP7_75t_R \
+      add_cell $name AO22x1_ASAP7_75t_L \
         [list A1 eco1_clear_all A2 ${name}_other B1 eco1_clear_all_n B2 $net_name Y $new_name] $beside
       dict set touched_nets $other 1
     }
@@ -333,8 +343,8 @@ proc buffer_loads {net_name max_fanout master} {
 }
 
 # Buffer the two clear nets
-set buffers [buffer_loads eco1_clear_all 12 BUFx4f_ASAP7_75t_R]
-incr buffers [buffer_loads eco1_clear_all_n 12 BUFx4f_ASAP7_75t_R]
+set buffers [buffer_loads eco1_clear_all 12 BUFx4f_ASAP7_75t_L]
+incr buffers [buffer_loads eco1_clear_all_n 12 BUFx4f_ASAP7_75t_L]
 note [format "Placement: %d new cells on the sites of %d fillers, %d of them with a gap to refill; %d buffers on the clear nets" \
   [llength $new_cells] [llength $removed_fillers] $refill_needed $buffers]
 

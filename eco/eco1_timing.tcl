@@ -6,8 +6,9 @@ set_thread_count $threads
 
 set database $::env(TIMING_DB)
 set mode $::env(TIMING_MODE)
-set report_file $::env(TIMING_REPORT)
-set spef [file rootname $report_file].spef
+set final_report $::env(TIMING_REPORT)
+set report_file $final_report.partial
+set spef [file rootname $final_report].spef
 
 set ::clock_tree_built 1
 read_stage $corners $database
@@ -29,10 +30,16 @@ read_sdc [file join $repo_dir constraints txc_$mode.sdc]
 # Write the worst slack of each corner, then each clock's over all corners
 set report [open $report_file w]
 puts $report "$mode mode, [file tail $database], extracted parasitics"
+proc corner_slack {corner kind} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no $kind paths at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 foreach corner $corners {
-  set setup [sta::worst_slack_corner [sta::find_corner $corner] max]
-  set hold [sta::worst_slack_corner [sta::find_corner $corner] min]
-  puts $report [format "%-5s %s  setup WNS %8.1f ps  hold WNS %8.1f ps" $mode $corner $setup $hold]
+  puts $report [format "%-5s %s  setup WNS %8.1f ps  hold WNS %8.1f ps" $mode $corner \
+    [corner_slack $corner max] [corner_slack $corner min]]
 }
 close $report
 report_stage_timing $report_file.clocks "$mode mode, [file tail $database], clocks over SS, TT and FF"
@@ -42,4 +49,7 @@ puts -nonewline $stream [read $clocks]
 close $clocks
 close $stream
 file delete $report_file.clocks
-puts [exec cat $report_file]
+
+# Keep the report only once it is whole
+file rename -force $report_file $final_report
+puts [exec cat $final_report]

@@ -15,7 +15,6 @@ WORDS = 128
 VECTORS = WORDS * 64
 COUNTERS = 32
 COUNTER_BASE = 0x100
-CONTROL = 0x000
 ID = 0x00C
 SPECIAL = [0x000, 0x004, 0x008, 0x00C] + [COUNTER_BASE + 4 * index for index in range(COUNTERS)]
 ADDRESS_FLOP = 'reg_address[{}]$_DFFE_PP_'
@@ -275,17 +274,10 @@ def tcl_list(items):
 
 def write_plan(finder, path, source):
     netlist = finder.netlist
-    request = finder.request
-    write = finder.write
     address = finder.address
 
-    # Control write and the ID select
-    control_write = pack(request & write & word_select(address, CONTROL))
+    # Find the ID select
     id_select = pack(word_select(address, ID))
-    same, inverse = finder.equal_nets(control_write)
-    control_write_inverted = sorted(inverse, key=lambda net: len(netlist.loads[net]))
-    if not control_write_inverted:
-        raise SystemExit('no net gives the inverse of the CONTROL write')
     same, inverse = finder.equal_nets(id_select)
     if not inverse:
         raise SystemExit('no net gives the inverse of the ID select')
@@ -318,8 +310,10 @@ def write_plan(finder, path, source):
     name = lambda value: odb_name(netlist, value)
     with open(path, 'w') as handle:
         handle.write(f'# Netlist patch of release 1.1, written by eco/find_cuts.py from {source}\n\n')
-        handle.write(f'set eco_control_write_n {tcl_list([name(control_write_inverted[0])])}\n')
         handle.write(f'set eco_request_qn {tcl_list([name(finder.qn(REQUEST_FLOP))])}\n')
+        handle.write(f'set eco_write_qn {tcl_list([name(finder.qn(WRITE_FLOP))])}\n')
+        address_qn = [tcl_list([name(finder.qn(ADDRESS_FLOP.format(bit)))]) for bit in range(2, 12)]
+        handle.write(f'set eco_address_qn {tcl_list(address_qn)}\n')
         handle.write(f'set eco_id_select_n {tcl_list([name(id_select_inverted)])}\n')
         for bit in (0, 1):
             flop = READ_DATA_FLOP.format(bit)

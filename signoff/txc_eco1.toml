@@ -27,8 +27,8 @@ gds = "build/txc_eco1/final.gds"
 [frozen]
 start = "build/txc/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled"
+except = ["reg_write_data[16]$_DFFE_PP_", "u_ahb.request_write_data[16]$_DFFE_PP_"]
+reason = "write data bit 16 is new in release 1.1, so its hclk and core flops are new sinks of the hclk and core_clk trees, each on the leaf net of its bit 15 twin; the trees' cells and places are those of 1.0"
 
 # Goals of the ECO, from the size of the change in the plan
 [[goal]]
