@@ -1,5 +1,5 @@
-Tortosa-TXC 1.0 release notes
-=============================
+Tortosa-TXC release notes
+=========================
 
 .. default-role:: literal
 
@@ -14,7 +14,87 @@ to connect and time it is described in the integration guide
 (`integration.rst`).
 
 Release 1.0 hands over the layout, the netlist and the timing views of the
-block. It is signed off by run r32, whose figures are listed below.
+block. It is signed off by run r32, whose figures are listed below. Release
+1.1 is a functional ECO on the 1.0 database and is described first.
+
+Release 1.1
+-----------
+
+Release 1.1 adds CONTROL[16] COUNTER_CLEAR, a write that clears all 32
+counters in one core cycle, and reads 0x54584302 from ID (the interface
+specification, section Release 1.1). It was made as a functional ECO on the
+routed 1.0 database: every 1.0 cell keeps its place, 85 cells were added on
+filler sites, and only the nets that the change touches were routed again
+(``doc/plan.rst``, section Release 1.1 ECO). The 1.0 RTL, bench, constraints
+and flow are unchanged, and ``make`` still rebuilds the 1.0 database; the RTL
+and bench changes are the patches in ``eco/``.
+
+The figures come from run r37 (``runs/r36_eco1.rst``), ``make eco1`` with the
+stage scripts of commit ``2dec66d`` on r32's final database in the main
+checkout, followed by the sign-off command on ``signoff/txc_eco1.toml``, the
+ECO's timing reports and every own check on its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - goal or limit
+     - r37
+   * - cells added, moved, removed, resized
+     - added at most 162, moved 0
+     - 85, 0, 0, 0 (sign-off frozen check); 307 fillers taken out and 22 gaps
+       filled again
+   * - nets rerouted
+     - at most 320
+     - 199
+   * - func setup at SS / TT / FF
+     - met
+     - +19.0 / +21.7 / +16.6 ps (1.0: +18.8 / +21.7 / +16.6)
+   * - func hold at SS / TT / FF
+     - met
+     - +40.5 / +21.6 / +6.0 ps (1.0: +40.6 / +21.2 / +6.0)
+   * - shift setup and hold at SS
+     - met
+     - +494.2 ps and +40.5 ps
+   * - equivalence with the patched RTL
+     - proved
+     - sign-off equiv passed; the ECO's own next-state comparison passed
+   * - own checks
+     - pass
+     - scan shift, four-state (ID 0x54584302), utilization 53.41%, hold
+       buffers 4.63%, SLVT 2.42%, core_clk insertion 314.9 ps and skew
+       54.2 ps at SS, latency 6 cycles, views: all passed
+
+The sign-off command on r37's database read ``SIGNOFF PASS txc_eco1: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record``, and wrote
+its figures to ``runs/signoff.csv``. Release 1.1 is still not signed off by
+the release flow: one ``make signoff`` from a clean checkout with an empty
+build folder, which builds 1.0, then the ECO, and signs off both, has not
+been made.
+
+Known weaknesses of release 1.1:
+
+- The two new flops (write data bit 16 in the hclk and core domains) are
+  plain DFFHQNx1 flops outside the scan chains, so they and the clear's
+  logic are not controllable or observable by scan.
+- A transfer offered while hresetn is asserted gets one cycle of hreadyout
+  low with an ERROR response from the 1.0 slave, which breaks the hresetn
+  row of the interface specification for a bus that is not idle. AHB-Lite
+  requires an idle bus during its reset, so the specification now states it,
+  and no 1.1 test drives such a transfer.
+- The TIMEOUT register takes bits [4:0] of the written word alone in both
+  releases. The 1.0 text said that the whole word was taken as a number; it
+  is corrected.
+- Counter saturation cannot be reached by the bench from the ports, so the
+  clear-all at saturation rests on the equivalence proof and on the ECO's
+  next-state comparison with biased counters.
+- The ECO's detailed route takes the clock nets' double-spacing rule off
+  while it routes, because with it on the router stopped on an untouched
+  pin (DRT-1231), and puts it back afterwards. The two clock leaf nets that
+  gained a sink were routed again without that rule.
+- Figures that rest on the memories' typical-only views (power, IR drop,
+  paths through a macro) are estimates, as in 1.0.
 
 .. Release figures: begin. Every figure from here to "Release figures: end"
    comes from run r32. Replace the whole part when a later run is

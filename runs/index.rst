@@ -255,6 +255,24 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r37 (``r36_eco1.rst``)
+     - 2dec66d (main checkout, on r32's 1.0 database)
+     - release 1.1 ECO (make eco1), sign-off command on txc_eco1, own checks
+     - +19.0 (SS, extracted)
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0 router violations after the ECO's route
+     - 10,384
+   * - r36 (``r36_eco1.rst``)
+     - 2e77694 (main checkout, on r32's 1.0 database)
+     - release 1.1 ECO (make eco1), sign-off command on txc_eco1: setup missed
+     - -234.6 (SS, extracted)
+     - -38.0
+     - +6.0 at FF
+     - 0
+     - 0 router violations after the ECO's route
+     - 10,384
    * - r32 (``r32_release.rst``)
      - 42675dd (clean clone, empty build folder; the flow of 48cb46a)
      - make signoff, every stage and check; SIGNOFF PASS, every own check passed
@@ -347,6 +365,12 @@ HOME (``bash .ci/run``, ``THREADS=8``): 5 passed, 0 failed, in 14 minutes.
 r35 is the same for commit ``98b7d31``, which adds only r34's record and
 script, the r33 and r34 lines of this index and a line of the release
 notes: 5 passed, 0 failed, in 14 minutes.
+
+r36 and r37: see ``r36_eco1.rst``. The release 1.1 ECO on r32's database:
+r36 took its clear from a late 1.0 net and missed setup at SS by 234.6 ps,
+r37 decodes the clear from the register interface flops and meets timing,
+with 85 cells added and none moved. The CI run of ``2dec66d`` from a clean
+clone with an empty HOME gave 6 passed, 0 failed.
 
 r34: see ``r34_drc_draws.rst``. The sign-off DRC check alone on r32's build
 with seeds 1 to 23 passed in every draw; with r32's own draw, 222 of the 270

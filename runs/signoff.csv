@@ -15,3 +15,19 @@ txc,setup_slack_ns,0.016597
 txc,synth_cells,60880
 txc,timed_endpoints,55402
 txc,wire_length_um,469073
+txc_eco1,bench_cycles,10627
+txc_eco1,bench_half_share_records_per_kcycle,980
+txc_eco1,bench_records_per_kcycle,1000
+txc_eco1,cell_area_um2,10384.3
+txc_eco1,core_area_um2,24280.4
+txc_eco1,die_area_um2,25650.9
+txc_eco1,excepted_endpoints,514
+txc_eco1,exceptions,19
+txc_eco1,hold_slack_ns,0.006031
+txc_eco1,max_delays_ns,1
+txc_eco1,period_ns,1
+txc_eco1,power_mw,80.019
+txc_eco1,setup_slack_ns,0.016614
+txc_eco1,synth_cells,61027
+txc_eco1,timed_endpoints,55406
+txc_eco1,wire_length_um,470136

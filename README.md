@@ -13,7 +13,7 @@ capture group.
 
 ![Final layout with filler cells, run r32](runs/r32_layout.png)
 
-The block is **signed off**. Run r32, `make signoff` of commit `42675dd`
+Release 1.0 of the block is **signed off**. Run r32, `make signoff` of commit `42675dd`
 from a clean checkout with an empty build folder, gave `SIGNOFF PASS` and
 every own check passed (`runs/r32_release.rst`). The flow, RTL, constraints
 and checks of `42675dd` are those of `48cb46a`; later commits change only
@@ -38,6 +38,37 @@ documents and run records. The figures below come from r32.
 
 Power (80.0 mW at TT), IR drop and every timing figure on a path through a
 memory macro are estimates, because the memories have only a typical view.
+
+## Release 1.1
+
+Release 1.1 adds CONTROL[16] COUNTER_CLEAR and the ID 0x54584302
+(`doc/interface.rst`, Release 1.1) as a functional ECO on the 1.0 routed
+database: `make eco1` copies the frozen sources to `build/txc_eco1/src`,
+applies the patches in `eco/`, synthesizes the patched RTL as the
+equivalence reference, finds the change's cut nets in the 1.0 netlist
+(`eco/find_cuts.py`), and runs the ECO stage `eco/eco1.tcl` on
+`build/txc/8_final.odb`, then writes its GDS and views. Its sign-off
+configuration is `signoff/txc_eco1.toml`, and `make signoff` runs the ECO,
+the sign-off command on it, its timing reports and every own check on its
+database after those of 1.0. `make ci` runs the patched bench too
+(`eco1-bench`).
+
+| figure | goal or limit | release 1.1, run r37 |
+|---|---|---|
+| cells added / moved | at most 162 / 0 | 85 / 0 (sign-off frozen check) |
+| nets rerouted | at most 320 | 199 |
+| sign-off command | SIGNOFF PASS | `SIGNOFF PASS txc_eco1: 29 passed` |
+| func setup at SS / TT / FF | met | +19.0 / +21.7 / +16.6 ps |
+| func hold at SS / TT / FF | met | +40.5 / +21.6 / +6.0 ps |
+| shift setup / hold at SS | met | +494.2 / +40.5 ps |
+| own checks | pass | all passed (scan shift, four-state, utilization, hold buffers 4.63%, SLVT 2.42%, trees, latency, views) |
+
+Run r37 (`runs/r36_eco1.rst`) is `make eco1` with the stage scripts of
+commit `2dec66d` on r32's 1.0 database in the main checkout. The sign-off command
+passed on its database, but release 1.1 is **not yet signed off** by the
+release flow: the release run, one `make signoff` from a clean checkout with
+an empty build folder for both levels, has not been made.
+Its open items are listed in `doc/release_notes.rst`.
 
 ## Status
 
