@@ -176,3 +176,9 @@ moved and 199 nets rerouted, against goals of 162 added, 0 moved and 320
 rerouted. Its clock tree item lets the two new flops pass as the listed
 exceptions. Not run: the release bars (``--release``) on txc_eco1, and the
 release run from a clean checkout.
+
+The next-state comparison was seen to fail on a bad input: with the cut gate
+``eco1_clear_5_032812`` taken out again of r37's netlist (the command of
+``make eco1-check-fault``, run by hand), it printed ``FAIL next-state
+comparison with the reference netlist``, with counter 5's registers listed
+as differing.
