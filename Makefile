@@ -159,10 +159,7 @@ signoff:
 	$(foreach step,views $(OWN_CHECKS) handoff,$(call signoff_make_step,$(step)))
 	@echo "== own checks"
 	@cat $(REPORT_DIR)/own/*.txt || echo "own check verdicts" >> $(SIGNOFF_FAILED)
-	$(foreach step,eco1 eco1-timing,$(call signoff_make_step,$(step)))
-	@echo "== signoff run txc_eco1"
-	@$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo "signoff run txc_eco1" >> $(SIGNOFF_FAILED)
-	$(foreach step,eco1-check-fault eco1-own-checks eco1-handoff,$(call signoff_make_step,$(step)))
+	$(foreach step,eco1 eco1-timing eco1-signoff eco1-check-fault eco1-own-checks eco1-handoff,$(call signoff_make_step,$(step)))
 	@echo "== eco1 own checks"
 	@cat $(ECO1_REPORTS)/own/*.txt || echo "eco1 own check verdicts" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed steps: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi

@@ -21,7 +21,7 @@ set db [ord::get_db]
 source $plan_file
 note "Start database: [file tail $start_db], [llength [$block getInsts]] cells"
 
-# Record the start cells and the nets that carry detailed routes
+# Record the start cells
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
@@ -80,24 +80,20 @@ proc add_cell {name master_name connections {beside ""}} {
   return $inst
 }
 
-# Move every load of a net, other than the cells named, onto a new net
-proc move_loads {net_name new_name {keep {}}} {
+# Move every load of a net onto a new net
+proc move_loads {net_name new_name} {
   set net [find_net $net_name]
   set new_net [net_of $new_name]
   dict set ::touched_nets $net_name 1
-  set moved 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $keep} {
-      continue
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
     }
-    $iterm disconnect
-    $iterm connect $new_net
-    incr moved
   }
   if {[$net getBTermCount] > 0} {
     error "net $net_name drives a port"
   }
-  return $moved
 }
 
 proc driver_of {net_name} {
@@ -216,8 +212,7 @@ set refill_needed 0
 
 # Place a cell on filler sites nearest a point, taking out only the fillers that it covers
 # A run of fillers exactly as wide as the cell is taken first, so that no gap needs new filler.
-# A cell that abuts a 1.0 cell can take the access points of its pins: in the first trial the
-# detailed router stopped with DRT-1231 on a scan enable pin beside a new cell.
+# A filler stays on each side of the cell, so that it does not crowd the pins of 1.0 cells.
 proc place_cell {inst x_target y_target} {
   set width [[$inst getMaster] getWidth]
   set best {}

@@ -9,7 +9,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import ALL_ONES, Netlist, load_liberty_functions, pack, simulate
+from netlist_sim import ALL_ONES, Netlist, load_liberty_file, load_liberty_functions, pack, simulate
 
 WORDS = 128
 VECTORS = WORDS * 64
@@ -20,7 +20,6 @@ SPECIAL = [0x000, 0x004, 0x008, 0x00C] + [COUNTER_BASE + 4 * index for index in 
 ADDRESS_FLOP = 'reg_address[{}]$_DFFE_PP_'
 REQUEST_FLOP = 'reg_request$_SDFF_PP0_'
 WRITE_FLOP = 'reg_write$_DFFE_PP_'
-COUNTER_PRESET = {}
 WRITE_DATA_FLOP = 'reg_write_data[{}]$_DFFE_PP_'
 AHB_DATA_FLOP = 'u_ahb.request_write_data[{}]$_DFFE_PP_'
 READ_DATA_FLOP = 'reg_read_data[{}]$_SDFFE_PN0P_'
@@ -72,7 +71,7 @@ def counter_preset(flops):
 
 
 def bus_preset(address, request, write):
-    preset = dict(COUNTER_PRESET)
+    preset = {}
     for bit in range(2, 12):
         preset[flop_key(ADDRESS_FLOP.format(bit))] = ~pack((address >> bit) & 1)
     preset[flop_key(REQUEST_FLOP)] = ~pack(request)
@@ -342,11 +341,10 @@ def write_plan(finder, path, source):
 
 # Compare the next state of every register with the reference netlist
 def compare(netlist, reference, seed):
-    COUNTER_PRESET.clear()
-    COUNTER_PRESET.update(counter_preset(reference.flops()))
     generator = np.random.default_rng(seed)
     address, request, write = draw_bus(generator)
     preset = bus_preset(address, request, write)
+    preset.update(counter_preset(reference.flops()))
     values = simulate(netlist, WORDS, seed, preset)
     reference_values = simulate(reference, WORDS, seed, preset)
     flops = netlist.flops()
@@ -400,7 +398,7 @@ def main():
     args = parser.parse_args()
     cells = load_liberty_functions(args.lib_dir)
     for path in args.macro_lib:
-        cells.update(load_liberty_functions_file(path))
+        cells.update(load_liberty_file(path))
     if args.command == 'find':
         print(f'reading {args.netlist}')
         finder = Finder(Netlist(args.netlist, cells))
@@ -414,16 +412,6 @@ def main():
         passed = all([compare(netlist, reference, int(seed)) for seed in args.seeds.split(',')])
         print('PASS' if passed else 'FAIL', 'next-state comparison with the reference netlist')
         sys.exit(0 if passed else 1)
-
-
-def load_liberty_functions_file(path):
-    import tempfile
-    import shutil
-    folder = tempfile.mkdtemp()
-    shutil.copy(path, os.path.join(folder, os.path.basename(path).replace('.lib', '_SS_.lib')))
-    cells = load_liberty_functions(folder)
-    shutil.rmtree(folder)
-    return cells
 
 
 if __name__ == '__main__':

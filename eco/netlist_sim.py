@@ -11,28 +11,32 @@ import numpy as np
 ALL_ONES = np.uint64(0xFFFFFFFFFFFFFFFF)
 
 
+def load_liberty_file(path):
+    opener = gzip.open if path.endswith('.gz') else open
+    with opener(path, 'rt') as handle:
+        text = handle.read()
+    cells = {}
+    starts = [match for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text)]
+    for index, match in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        body = text[match.end():end]
+        pins = {}
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s{4}\}', body, re.S):
+            direction = re.search(r'direction\s*:\s*"?(\w+)', pin.group(2))
+            function = re.search(r'function\s*:\s*"([^"]*)"', pin.group(2))
+            pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                  function.group(1) if function else None)
+        for bus in re.finditer(r'\bbus\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)direction\s*:\s*"?(\w+)', body, re.S):
+            pins[bus.group(1)] = (bus.group(3), None)
+        cells[match.group(1)] = pins
+    return cells
+
+
 def load_liberty_functions(lib_dir):
     cells = {}
     for name in sorted(os.listdir(lib_dir)):
-        if '_SS_' not in name or not re.search(r'\.lib(\.gz)?$', name):
-            continue
-        path = os.path.join(lib_dir, name)
-        opener = gzip.open if path.endswith('.gz') else open
-        with opener(path, 'rt') as handle:
-            text = handle.read()
-        starts = [match for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text)]
-        for index, match in enumerate(starts):
-            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-            body = text[match.end():end]
-            pins = {}
-            for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s{4}\}', body, re.S):
-                direction = re.search(r'direction\s*:\s*"?(\w+)', pin.group(2))
-                function = re.search(r'function\s*:\s*"([^"]*)"', pin.group(2))
-                pins[pin.group(1)] = (direction.group(1) if direction else None,
-                                      function.group(1) if function else None)
-            for bus in re.finditer(r'\bbus\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)direction\s*:\s*"?(\w+)', body, re.S):
-                pins[bus.group(1)] = (bus.group(3), None)
-            cells[match.group(1)] = pins
+        if '_SS_' in name and re.search(r'\.lib(\.gz)?$', name):
+            cells.update(load_liberty_file(os.path.join(lib_dir, name)))
     return cells
 
 
