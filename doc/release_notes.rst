@@ -14,7 +14,9 @@ to connect and time it is described in the integration guide
 (`integration.rst`).
 
 Release 1.0 hands over the layout, the netlist and the timing views of the
-block. It is signed off by run r32, whose figures are listed below. Release
+block. It is signed off by run r32, whose figures are listed below. Run
+r38, the release run of 1.1, built 1.0 again from an empty build folder
+with the same final DEF, sign-off figures and own check results. Release
 1.1 is a functional ECO on the 1.0 database and is described first.
 
 Release 1.1
@@ -29,10 +31,15 @@ filler sites, and only the nets that the change touches were routed again
 and flow are unchanged, and ``make`` still rebuilds the 1.0 database; the RTL
 and bench changes are the patches in ``eco/``.
 
-The figures come from run r37 (``runs/r36_eco1.rst``), ``make eco1`` with the
-stage scripts of commit ``2dec66d`` on r32's final database in the main
-checkout, followed by the sign-off command on ``signoff/txc_eco1.toml``, the
-ECO's timing reports and every own check on its database.
+Release 1.1 is signed off by run r38 (``runs/r38_release11.rst``), ``make
+signoff THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` of commit
+``b1081e9`` in a clean clone with an empty build folder. It built 1.0 from
+synthesis to GDS and signed it off, then made the ECO on that final database,
+signed it off, and ran every own check and the hand-off report on both final
+databases, in 3 hours 12 minutes, with no failed step. Later commits change
+only documents and run records. The figures below come from r38; its final
+DEFs are identical to those of r32 (1.0) and of r37, the ECO's first run
+that met timing (``runs/r36_eco1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +47,7 @@ ECO's timing reports and every own check on its database.
 
    * - figure
      - goal or limit
-     - r37
+     - r38
    * - cells added, moved, removed, resized
      - added at most 162, moved 0
      - 85, 0, 0, 0 (sign-off frozen check); 307 fillers taken out and 22 gaps
@@ -59,19 +66,22 @@ ECO's timing reports and every own check on its database.
      - +494.2 ps and +40.5 ps
    * - equivalence with the patched RTL
      - proved
-     - sign-off equiv passed; the ECO's own next-state comparison passed
+     - sign-off equiv passed; the ECO's own next-state comparison passed,
+       and failed with one cut gate taken out
    * - own checks
      - pass
      - scan shift, four-state (ID 0x54584302), utilization 53.41%, hold
        buffers 4.63%, SLVT 2.42%, core_clk insertion 314.9 ps and skew
        54.2 ps at SS, latency 6 cycles, views: all passed
 
-The sign-off command on r37's database read ``SIGNOFF PASS txc_eco1: 29
-passed; not applicable: antenna, rebuilt, levels, faults, record``, and wrote
-its figures to ``runs/signoff.csv``. Release 1.1 is still not signed off by
-the release flow: one ``make signoff`` from a clean checkout with an empty
-build folder, which builds 1.0, then the ECO, and signs off both, has not
-been made.
+The sign-off command read ``SIGNOFF PASS txc: 28 passed`` on r38's 1.0
+database and ``SIGNOFF PASS txc_eco1: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record`` on its ECO database; the record check is
+not applicable in a run that writes the figures, and the figures written
+equal the committed rows of ``runs/signoff.csv``. The release bars
+(``signoff run --release``) on r38's build read ``SIGNOFF PASS txc: 29
+passed`` and ``SIGNOFF PASS txc_eco1: 30 passed``, each with the record
+check at 18 of 18 items.
 
 Known weaknesses of release 1.1:
 

@@ -69,6 +69,11 @@ table (``index.rst``).
      - the flow of ``48cb46a`` from a clean clone and an empty build
        folder: SIGNOFF PASS, every own check passed, and the same final
        database as r28b.
+   * - r38
+     - ``b1081e9``
+     - release 1.0 and the release 1.1 ECO from a clean clone and an empty
+       build folder: SIGNOFF PASS for txc and txc_eco1, every own check
+       passed on both, and the same final DEFs as r32 and r37.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

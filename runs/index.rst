@@ -255,6 +255,15 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r38 (``r38_release11.rst``)
+     - b1081e9 (clean clone, empty build folder)
+     - make signoff: 1.0 and the release 1.1 ECO, every stage and check; SIGNOFF PASS on txc and txc_eco1, every own check passed on both
+     - 1.0 +18.8, 1.1 +19.0 (SS, extracted)
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0 router violations after each detailed route
+     - 10,375.6 (1.0), 10,384.3 (1.1)
    * - r37 (``r36_eco1.rst``)
      - 2dec66d (main checkout, on r32's 1.0 database)
      - release 1.1 ECO (make eco1), sign-off command on txc_eco1, own checks
@@ -365,6 +374,10 @@ HOME (``bash .ci/run``, ``THREADS=8``): 5 passed, 0 failed, in 14 minutes.
 r35 is the same for commit ``98b7d31``, which adds only r34's record and
 script, the r33 and r34 lines of this index and a line of the release
 notes: 5 passed, 0 failed, in 14 minutes.
+
+r38: see ``r38_release11.rst``. The release run of release 1.1 from an
+empty build folder: 1.0 and the ECO each read SIGNOFF PASS, every own check
+passed on both, and both final DEFs are identical to those of r32 and r37.
 
 r36 and r37: see ``r36_eco1.rst``. The release 1.1 ECO on r32's database:
 r36 took its clear from a late 1.0 net and missed setup at SS by 234.6 ps,

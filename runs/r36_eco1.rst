@@ -5,7 +5,8 @@ Runs r36 and r37 are the release 1.1 ECO (``make eco1``, then the sign-off
 command on ``signoff/txc_eco1.toml``, ``make eco1-timing`` and ``make
 eco1-own-checks``) in the main checkout, on the 1.0 build of r32, whose
 final database is the start of the ECO. Neither is a run from a clean
-checkout with an empty build folder; that run is still to be made.
+checkout with an empty build folder; that run is r38
+(``r38_release11.rst``), which gave the same final DEF as r37.
 
 Trials before r36
 -----------------
@@ -174,8 +175,8 @@ passed every check, in 1,000 s for its longest (mutants)::
 The frozen check's figures are 85 cells added, 0 removed, 0 resized, 0
 moved and 199 nets rerouted, against goals of 162 added, 0 moved and 320
 rerouted. Its clock tree item lets the two new flops pass as the listed
-exceptions. Not run: the release bars (``--release``) on txc_eco1, and the
-release run from a clean checkout.
+exceptions. Not run in this record: the release bars (``--release``) on txc_eco1, and
+the release run from a clean checkout; both were made with r38.
 
 The next-state comparison was seen to fail on a bad input: with the cut gate
 ``eco1_clear_5_032812`` taken out again of r37's netlist (the command of

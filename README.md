@@ -53,29 +53,40 @@ the sign-off command on it, its timing reports and every own check on its
 database after those of 1.0. `make ci` runs the patched bench too
 (`eco1-bench`).
 
-| figure | goal or limit | release 1.1, run r37 |
+| figure | goal or limit | release 1.1, run r38 |
 |---|---|---|
-| cells added / moved | at most 162 / 0 | 85 / 0 (sign-off frozen check) |
+| cells added / moved | at most 162 / 0 | 85 / 0 (sign-off frozen check; 0 removed, 0 resized) |
 | nets rerouted | at most 320 | 199 |
 | sign-off command | SIGNOFF PASS | `SIGNOFF PASS txc_eco1: 29 passed` |
-| func setup at SS / TT / FF | met | +19.0 / +21.7 / +16.6 ps |
-| func hold at SS / TT / FF | met | +40.5 / +21.6 / +6.0 ps |
+| func setup at SS / TT / FF | met | +19.0 / +21.7 / +16.6 ps (1.0: +18.8 / +21.7 / +16.6) |
+| func hold at SS / TT / FF | met | +40.5 / +21.6 / +6.0 ps (1.0: +40.6 / +21.2 / +6.0) |
 | shift setup / hold at SS | met | +494.2 / +40.5 ps |
-| own checks | pass | all passed (scan shift, four-state, utilization, hold buffers 4.63%, SLVT 2.42%, trees, latency, views) |
+| own checks | pass | all passed (scan shift, four-state with ID 0x54584302, utilization 53.41%, hold buffers 4.63%, SLVT 2.42%, core_clk insertion 314.9 ps and skew 54.2 ps at SS, latency 6 cycles, views) |
 
-Run r37 (`runs/r36_eco1.rst`) is `make eco1` with the stage scripts of
-commit `2dec66d` on r32's 1.0 database in the main checkout. The sign-off command
-passed on its database, but release 1.1 is **not yet signed off** by the
-release flow: the release run, one `make signoff` from a clean checkout with
-an empty build folder for both levels, has not been made.
-Its open items are listed in `doc/release_notes.rst`.
+Release 1.1 is **signed off**. Run r38 (`runs/r38_release11.rst`) is
+`make signoff THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` of commit
+`b1081e9` from a clean checkout with an empty build folder, in 3 hours 12
+minutes: it built 1.0 and read `SIGNOFF PASS txc: 28 passed`, then built
+the ECO on that database and read `SIGNOFF PASS txc_eco1: 29 passed`, and
+every own check passed on both final databases. The 1.1 figures above come
+from r38; the timing columns are those of `eco/eco1_timing.tcl` on both
+databases. Later commits change only documents and run records. r38's
+final DEFs are identical to those of r32 (1.0) and r37 (the first ECO run
+that met timing, in the main checkout). Its hand-off reports are
+`runs/r38_handoff_txc.rpt` and `runs/r38_handoff_txc_eco1.rpt`, and its
+layout picture with the new cells marked is `runs/r38_layout.png`. The
+weaknesses of release 1.1 are listed in `doc/release_notes.rst`.
 
 ## Status
 
-`signoff/pending` is empty. The release bars, `signoff run
-signoff/txc.toml --release` on r32's build, read `SIGNOFF PASS txc: 29 passed` (the record check 18 of 18 against `runs/signoff.csv`). The
-hand-off report of r32 is `runs/r32_handoff.rpt`, and `runs/signoff.csv`
-is r32's sign-off record. The apply registers' load enable in the table
+`signoff/pending` is empty. The release bars on r38's build, `signoff run
+signoff/txc.toml --release` and `signoff run signoff/txc_eco1.toml
+--release`, read `SIGNOFF PASS txc: 29 passed` and `SIGNOFF PASS txc_eco1:
+30 passed`, each with the record check at 18 of 18 items against
+`runs/signoff.csv`. The hand-off reports are `runs/r32_handoff.rpt` (1.0),
+`runs/r38_handoff_txc.rpt` and `runs/r38_handoff_txc_eco1.rpt`, and
+`runs/signoff.csv` is the sign-off record of both levels: r32 and r37 wrote
+it, and r38 wrote the same figures again. The apply registers' load enable in the table
 (`rtl/txc_table.sv`) stuck at 1 is an equivalent mutant: every reader of
 those registers is qualified by apply_valid, which is the load enable one
 edge later, so whenever they are read they hold what the edge before
@@ -119,7 +130,7 @@ check writes its verdict line to `build/txc/reports/own/`, and each has a
 Last, it writes the hand-off report, `build/txc/reports/handoff.rpt`. A
 failed step does not stop the run, which fails at the end and names the
 failed steps. Only `SIGNOFF PASS` with every own check passing is signed
-off. The run takes about two hours (1 hour 42 minutes to the sign-off verdict and 1 hour 56 minutes in all in r32, on 12 threads). When the ECO stage
+off. The run takes about three hours and a quarter on 12 threads: in r38, 1 hour 43 minutes to the 1.0 sign-off verdict, 1 hour 58 minutes to the end of 1.0's own checks, and 3 hours 12 minutes in all with the release 1.1 ECO and its checks. When the ECO stage
 does repair, its detailed routing routes the whole block again from the global routes.
 `ROUTE_ITERATIONS` (default 24) bounds the detailed router's rounds, in
 detailed routing and in the ECO stage; the violations that remain are
