@@ -63,6 +63,8 @@ database after those of 1.0. `make ci` runs the patched bench too
 | shift setup / hold at SS | met | +494.2 / +40.5 ps |
 | own checks | pass | all passed (scan shift, four-state with ID 0x54584302, utilization 53.41%, hold buffers 4.63%, SLVT 2.42%, core_clk insertion 314.9 ps and skew 54.2 ps at SS, latency 6 cycles, views) |
 
+![Release 1.1 layout with the 85 cells of the ECO marked, run r38](runs/r38_layout.png)
+
 Release 1.1 is **signed off**. Run r38 (`runs/r38_release11.rst`) is
 `make signoff THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` of commit
 `b1081e9` from a clean checkout with an empty build folder, in 3 hours 12
