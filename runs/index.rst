@@ -378,6 +378,10 @@ notes: 5 passed, 0 failed, in 14 minutes.
 r38: see ``r38_release11.rst``. The release run of release 1.1 from an
 empty build folder: 1.0 and the ECO each read SIGNOFF PASS, every own check
 passed on both, and both final DEFs are identical to those of r32 and r37.
+r39 is the CI run of commit ``82aeab0``, which adds r38's record to
+``b1081e9``, from a clean clone with an empty HOME (``bash .ci/run``): 6
+passed, 0 failed, in 19 minutes, the patched bench (``eco1-bench``)
+included.
 
 r36 and r37: see ``r36_eco1.rst``. The release 1.1 ECO on r32's database:
 r36 took its clear from a late 1.0 net and missed setup at SS by 234.6 ps,
