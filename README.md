@@ -81,7 +81,8 @@ weaknesses of release 1.1 are listed in `doc/release_notes.rst`.
 
 ## Status
 
-`signoff/pending` is empty. The release bars on r38's build, `signoff run
+The list of open items is `tb/pending`, taken from the lock with its one
+row that describes the list (key `*`); no open item is on it. The release bars on r38's build, `signoff run
 signoff/txc.toml --release` and `signoff run signoff/txc_eco1.toml
 --release`, read `SIGNOFF PASS txc: 29 passed` and `SIGNOFF PASS txc_eco1:
 30 passed`, each with the record check at 18 of 18 items against
