@@ -619,9 +619,11 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over every macro,
-and M8 and M9 straps that carry power only. Sign-off feeds each rail from the
-chip's bumps, taken as 16 um pads on a 50 um pitch for each rail over the
-block. Static IR drop must stay within 3% of each rail, with 5 mW for each
+and M8 and M9 straps that carry power only. No sign-off configuration names
+feed points, so sign-off feeds each rail along the whole length of every one
+of its M9 straps, as if the grid above the block held each of them at the
+supply voltage. The chip's bumps (16 um pads on a 50 um pitch for each rail)
+are not modelled by any run. Static IR drop must stay within 3% of each rail, with 5 mW for each
 table way and 1.5 mW for each FIFO. The strap widths and pitches are set in
 the power grid script, and ``runs/`` records the drop that they give. At chip
 level your own grid's drop adds to the block's, so the 3% is the block's

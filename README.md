@@ -11,7 +11,7 @@ table ways, taken from SystemVerilog RTL through an own Yosys and OpenROAD
 flow driven by make. The analyzer places one block for each eight-port
 capture group.
 
-![Final layout with filler cells, run r32](runs/r32_layout.png)
+![Release 1.1 layout with the 85 cells of the ECO marked, run r38](runs/r38_layout.png)
 
 Release 1.0 of the block is **signed off**. Run r32, `make signoff` of commit `42675dd`
 from a clean checkout with an empty build folder, gave `SIGNOFF PASS` and
@@ -62,8 +62,6 @@ database after those of 1.0. `make ci` runs the patched bench too
 | func hold at SS / TT / FF | met | +40.5 / +21.6 / +6.0 ps (1.0: +40.6 / +21.2 / +6.0) |
 | shift setup / hold at SS | met | +494.2 / +40.5 ps |
 | own checks | pass | all passed (scan shift, four-state with ID 0x54584302, utilization 53.41%, hold buffers 4.63%, SLVT 2.42%, core_clk insertion 314.9 ps and skew 54.2 ps at SS, latency 6 cycles, views) |
-
-![Release 1.1 layout with the 85 cells of the ECO marked, run r38](runs/r38_layout.png)
 
 Release 1.1 is **signed off**. Run r38 (`runs/r38_release11.rst`) is
 `make signoff THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` of commit
