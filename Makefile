@@ -1,15 +1,22 @@
 # Tortosa-TXC build
 
-DESIGN := txc
+# Levels
+# txc is the block, and txc_compact implements release 1.1 in the outline of the second floorplan.
+LEVEL ?= txc
+DESIGN := $(LEVEL)
 BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 4
 PREFETCH_DEPTH ?= 2
-export BUILD_DIR THREADS PREFETCH_DEPTH
+export LEVEL BUILD_DIR THREADS PREFETCH_DEPTH
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+# Detailed routing takes a lock, so that levels built side by side route one at a time
+ROUTE_LOCK := build/route.lock
+ROUTE_RUN = flock $(ROUTE_LOCK) $(OPENROAD_RUN)
 
 STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR := $(BUILD_DIR)/logs
@@ -43,12 +50,15 @@ define run_logged
 endef
 
 # Synthesis
+# The compact derivative takes the netlist of release 1.1, which its rules below copy.
+ifneq ($(LEVEL),txc_compact)
 $(STAMP_DIR)/synth.sum: FORCE
 	$(call update_stamp,$@,design.json $(RTL_FILES) $(FLOW_COMMON) flow/synth.tcl flow/abc_delay.script,PREFETCH_DEPTH=$(PREFETCH_DEPTH))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	$(call run_logged,$(LOG_DIR)/1_synth.log,$(YOSYS) -c flow/synth.tcl)
 	@grep -E ' cells$$|Chip area' $(REPORT_DIR)/synth_cells.txt
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -70,6 +80,9 @@ include flow/final.mk
 
 # Release 1.1, a functional ECO on the final database
 include eco/eco1.mk
+
+# Release 1.2, the compact derivative of release 1.1
+include flow/compact.mk
 
 # The project's own checks of the final database and the targets that sign-off does not measure
 include flow/gatesim.mk
@@ -117,8 +130,20 @@ bench-random-fault:
 	$(BENCH_RANDOM) --work-dir $(BENCH_RANDOM_DIR)_fault --extra +reset_from_zero \
 	  --expect-failure 'pair_valid is not low during core reset'
 
+# The derivative's placement runs beside the steps of the block, once the 1.1 netlist is made,
+# and counts as one step.
+COMPACT_CI_LOG := $(COMPACT_DIR)/ci.log
+
 ci:
 	@passed=0; failed=0; placed=yes; \
+	echo "== eco1-synth"; \
+	if $(MAKE) --no-print-directory eco1-synth; then \
+	  mkdir -p $(COMPACT_DIR); \
+	  $(MAKE) --no-print-directory compact-ci-flow > $(COMPACT_CI_LOG) 2>&1 & compact=$$!; \
+	  compact_start=$$(date +%s); \
+	else \
+	  echo "FAIL compact-ci (not run, the 1.1 netlist was not made)"; failed=$$((failed + 1)); compact=""; \
+	fi; \
 	for step in $(CI_STEPS); do \
 	  if [ $$placed = no ] && [ $$step != bench ]; then \
 	    echo "FAIL $$step (not run, the flow did not reach placement)"; failed=$$((failed + 1)); continue; \
@@ -131,38 +156,69 @@ ci:
 	    if [ $$step = ci-flow ] && [ ! -f $(PLACED_DB) ]; then placed=no; fi; \
 	  fi; \
 	done; \
+	if [ -n "$$compact" ]; then \
+	  echo "== compact-ci"; \
+	  if wait $$compact; then result=PASS; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
+	  cat $(COMPACT_CI_LOG); \
+	  echo "$$result compact-ci ($$(( $$(date +%s) - compact_start )) s)"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Sign-off
-# One run builds every stage to GDS, runs the sign-off command, builds the hand-off views,
-# runs the project's own checks and writes the hand-off report, then does the same for the
-# release 1.1 ECO on that final database. It goes on past a failed
-# step, so that one run shows every miss, and fails at the end when any step failed.
-# Each step is a recipe line of its own, so that make -n runs none of them, and a failed
-# step leaves its name in SIGNOFF_FAILED.
+# One run builds every level to GDS, runs the sign-off command, builds the hand-off views,
+# runs the project's own checks and writes the hand-off report: the block, then the release
+# 1.1 ECO on its final database, and beside them the compact derivative, whose log is shown at
+# the end. Each level goes on past a failed step, so that one run shows every miss, and the
+# run fails at the end when any step failed. Each step is a recipe line of its own, so that
+# make -n runs none of them, and a failed step leaves its name in the level's failed list.
+# The two chains take turns at the sign-off command, which rewrites runs/signoff.csv with
+# --record, and at detailed routing, whose memory allows one run at a time.
 OWN_CHECKS := scan-shift four-state own-measures views-check
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
+SIGNOFF_LOCK := build/signoff.lock
+COMPACT_SIGNOFF_LOG := $(COMPACT_DIR)/signoff.log
 
-# $(call signoff_make_step,TARGET)
+# $(call signoff_make_step,TARGET,FAILED_LIST)
 define signoff_make_step
 	@echo "== $(1)"
-	+@$(MAKE) --no-print-directory $(1) || echo "$(1)" >> $(SIGNOFF_FAILED)
+	+@$(MAKE) --no-print-directory $(1) || echo "$(1)" >> $(2)
 
 endef
 
-signoff:
+# $(call signoff_verdict,FAILED_LIST)
+signoff_verdict = @if [ -s $(1) ]; then echo "failed steps: $$(paste -sd, $(1))"; exit 1; fi
+
+signoff-level:
 	@mkdir -p $(BUILD_DIR) && rm -f $(SIGNOFF_FAILED)
 	+@$(MAKE) --no-print-directory gds || echo gds >> $(SIGNOFF_FAILED)
 	@echo "== signoff run"
-	@$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
-	$(foreach step,views $(OWN_CHECKS) handoff,$(call signoff_make_step,$(step)))
+	@flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(foreach step,views check $(OWN_CHECKS) handoff,$(call signoff_make_step,$(step),$(SIGNOFF_FAILED)))
 	@echo "== own checks"
 	@cat $(REPORT_DIR)/own/*.txt || echo "own check verdicts" >> $(SIGNOFF_FAILED)
-	$(foreach step,eco1 eco1-timing eco1-signoff eco1-check-fault eco1-own-checks eco1-handoff,$(call signoff_make_step,$(step)))
+	$(call signoff_verdict,$(SIGNOFF_FAILED))
+
+ECO1_SIGNOFF_FAILED = $(ECO1_DIR)/signoff_failed.txt
+
+signoff-eco1:
+	@mkdir -p $(ECO1_DIR) && rm -f $(ECO1_SIGNOFF_FAILED)
+	$(foreach step,eco1 eco1-timing eco1-signoff eco1-check-fault eco1-own-checks eco1-handoff,$(call signoff_make_step,$(step),$(ECO1_SIGNOFF_FAILED)))
 	@echo "== eco1 own checks"
-	@cat $(ECO1_REPORTS)/own/*.txt || echo "eco1 own check verdicts" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed steps: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
+	@cat $(ECO1_REPORTS)/own/*.txt || echo "eco1 own check verdicts" >> $(ECO1_SIGNOFF_FAILED)
+	$(call signoff_verdict,$(ECO1_SIGNOFF_FAILED))
+
+signoff:
+	@mkdir -p $(BUILD_DIR) $(COMPACT_DIR)
+	+@$(MAKE) --no-print-directory eco1-synth
+	+@echo "== txc_compact, beside txc, logged in $(COMPACT_SIGNOFF_LOG)"; \
+	$(COMPACT_MAKE) signoff-level > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-level || failed="$$failed txc"; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed txc_eco1"; \
+	wait $$compact || failed="$$failed txc_compact"; \
+	echo "== txc_compact"; cat $(COMPACT_SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "levels with failed steps:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD_DIR)

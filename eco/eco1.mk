@@ -79,7 +79,7 @@ $(ECO1_STAMPS)/eco1.sum: $(ECO1_START_DB) $(ECO1_PLAN) $(ECO1_NETLIST) FORCE
 $(ECO1_DB): $(ECO1_STAMPS)/eco1.sum
 	@rm -f $@
 	$(call run_logged,$(ECO1_LOGS)/eco1.log,$(ECO1_ENV) ECO_START_DB=$(ECO1_START_DB) ECO_PLAN=$(ECO1_PLAN) \
-	  $(OPENROAD_RUN) eco/eco1.tcl)
+	  $(ROUTE_RUN) eco/eco1.tcl)
 	$(call run_logged,$(ECO1_LOGS)/eco1_compare.log,$(ECO1_FINDER) check $(ECO1_DIR)/8_final.v $(ECO1_NETLIST))
 	@tail -3 $(ECO1_LOGS)/eco1_compare.log
 	@mv -f $(ECO1_DIR)/8_final_edit.odb $@
@@ -125,7 +125,7 @@ eco1-timing: $(ECO1_TIMING)
 
 # Sign-off of the ECO configuration
 eco1-signoff: eco1
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The project's own checks and the hand-off report on the ECO database
 # The 1.0 rules would rebuild a final database of their own folder, so each check is given

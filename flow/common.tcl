@@ -1,6 +1,9 @@
 # Flow settings for every stage
 
 set design txc
+if {[info exists ::env(LEVEL)]} {
+  set design $::env(LEVEL)
+}
 set top_module txc_top
 
 # Locate the repository and the build folder

@@ -3,7 +3,7 @@
 ECO_DB := $(BUILD_DIR)/7_eco.odb
 ECO_REPAIRED_DB := $(BUILD_DIR)/7_eco_repaired.odb
 ECO_RUN = $(call run_logged,$(LOG_DIR)/7_eco_$(1).log,env ECO_STEP=$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-  $(OPENROAD_RUN) flow/eco.tcl)
+  $(ROUTE_RUN) flow/eco.tcl)
 
 .PHONY: eco
 

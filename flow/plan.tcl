@@ -1,39 +1,25 @@
 # Floorplan and scan settings
 
-# Outline
-set start_utilization 0.53
-set core_aspect 1.2
+# Outline and floorplan figures of the level
+source [file join [file dirname [info script]] levels $design.tcl]
+
+# Rows
 set core_margin 2.16
 set place_site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-
-# Core size {width height} in um, fixed at RTL freeze, so that later netlists keep the outline
-# The frozen RTL (commit 47ce3b7) gives 52.97% starting utilization at 1.199:1 with it.
-set frozen_core_size {170.640 142.290}
 
 # Macros
 # Rows (0.27 um) and M4 tracks (0.048 um) line up every 2.16 um, so macros sit on that grid in y
 # and their M4 pins stay on track.
 set fifo_master fakeregfile_64x64
 set way_master fakeram_256x128
-set fifo_edge_offset 4.0
-set fifo_gap 2.0
-set way_channel 38.0
 set macro_y_grid 2.16
 set macro_halo 2.0
 
 # Pins
 set side_pin_layer M6
 set end_pin_layer M5
-
-# Placement
-set place_density 0.62
-
-# Pin edges of the ways
-# Global placement leaves a strip along each way's pin edge free, for the routes into the pins
-# and the hold buffers on them.
-set way_pin_strip 3.0
 
 # Scan
 set scan_chains 8

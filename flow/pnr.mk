@@ -4,7 +4,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
 PDN_DB := $(BUILD_DIR)/3_pdn.odb
 PLACED_DEF := $(BUILD_DIR)/4_place.def
 LAYOUT_PICTURE := $(REPORT_DIR)/layout.png
-PNR_SETTINGS := $(FLOW_COMMON) flow/plan.tcl
+PNR_SETTINGS := $(FLOW_COMMON) flow/plan.tcl flow/levels/$(LEVEL).tcl
 PYTHON_EXE ?= python3
 
 .PHONY: floorplan pdn place picture check-floorplan-fault

@@ -60,7 +60,7 @@ $(STAMP_DIR)/route.sum: $(GRT_DB) FORCE
 	$(call update_stamp,$@,$(GRT_DB) $(PNR_SETTINGS) flow/route.tcl,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(ROUTED_DB): $(STAMP_DIR)/route.sum
-	$(call run_logged,$(LOG_DIR)/7_route.log,env ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD_RUN) flow/route.tcl)
+	$(call run_logged,$(LOG_DIR)/7_route.log,env ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(ROUTE_RUN) flow/route.tcl)
 	@cat $(REPORT_DIR)/detail_route.rpt
 
 route: $(ROUTED_DB)

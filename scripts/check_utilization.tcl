@@ -2,11 +2,18 @@
 
 source [file join [file dirname [info script]] own_check.tcl]
 
-set target_pct 53.0
+# The block's target is the specification's, and the compact derivative's follows from its die bound
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "txc"}]
+set level_targets {txc 53.0 txc_compact 62.5}
+if {![dict exists $level_targets $level]} {
+  puts "FAIL utilization: no target for level $level"
+  exit 1
+}
+set target_pct [dict get $level_targets $level]
 set tolerance_pct 1.0
 set target_aspect 1.2
 set aspect_tolerance 0.02
-check_begin utilization [format "%.0f%% +- %.0f points, aspect %.1f +- %.0f%%" \
+check_begin utilization [format "%g%% +- %.0f points, aspect %.1f +- %.0f%%" \
   $target_pct $tolerance_pct $target_aspect [expr {100 * $aspect_tolerance}]]
 
 if {[catch {
