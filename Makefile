@@ -139,7 +139,7 @@ ci:
 	echo "== eco1-synth"; \
 	if $(MAKE) --no-print-directory eco1-synth; then \
 	  mkdir -p $(COMPACT_DIR); \
-	  $(MAKE) --no-print-directory compact-ci-flow > $(COMPACT_CI_LOG) 2>&1 & compact=$$!; \
+	  $(MAKE) --no-print-directory compact-ci-flow COMPACT_THREADS=4 > $(COMPACT_CI_LOG) 2>&1 & compact=$$!; \
 	  compact_start=$$(date +%s); \
 	else \
 	  echo "FAIL compact-ci (not run, the 1.1 netlist was not made)"; failed=$$((failed + 1)); compact=""; \

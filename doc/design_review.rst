@@ -641,3 +641,75 @@ of the release 1.1 bench (the patched copy of the top-level testbench).
      - low
      - Sign-off's lock check compares it with the locked copy.
      - sign-off lock
+
+Release 1.2 review
+------------------
+
+The compact derivative ``txc_compact`` was reviewed after its first trial
+placement (r41) and before its detailed routing, by a reviewer who read only
+the requirements and the plan's section on the derivative, with the kit's
+views. The review looked in particular at the pin density on the shorter
+side edges, the fit of the FIFO columns, the core_clk trunk, hold at the
+higher density, static drop at the higher power density and the CI time. It
+gave findings D1 to D6. It found the outline, the FIFO columns' fit and grid,
+the pin counts, the tap pins' place at the middle of each edge, the AHB pin
+room, the trunk's length and the room for hold buffers at the way pins to
+hold. It could not decide the trunk's share of the insertion budget, which
+needs wire parasitics, or hold growth near the corner at FF, which needs the
+built trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The area left to cells leaves out the 2 um macro halos, which hold no
+       rows. With them the netlist fills about 61% of the free area, not
+       55%, and the repaired design about 77%, not 69%.
+     - medium
+     - The utilization check now reports the rows' area (13,532.8 um2 in
+       the derivative, 17,065.6 um2 in the block), and the plan gives 61.2%
+       and about 76%. The derivative is carried through detailed routing
+       before its floorplan is kept.
+     - own utilization check; the derivative's detailed route and ECO stage
+   * - D2
+     - The standard cells' power density rises by the rows' ratio (1.26), not
+       the die's (1.17), since the macros keep their size and power. The
+       drop is nearer 1.55% than 1.45%.
+     - low
+     - The plan states 1.55% on VDD and 1.37% on VSS as expected, against
+       3%.
+     - sign-off ir on the derivative
+   * - D3
+     - The M6 straps cross each capture pin band and take tracks, so the
+       62% pin occupancy is too low. With the widest M6 straps of the tech
+       LEF only 139 to 151 places would remain.
+     - low
+     - The grid's M6 straps are 0.288 um pairs at a 5.4 um pitch. The plan
+       now gives about 180 places and 72% use.
+     - floorplan check (every capture pin in its band, on M6)
+   * - D4
+     - The 1.1 synthesis runs ahead of the derivative's placement in CI and
+       adds to its time, and no total is given.
+     - low
+     - The derivative's placement runs beside the block's steps, and the
+       measured CI time is recorded.
+     - the CI run of the release commit
+   * - D5
+     - Timing through the memories rests on their typical-only views, yet
+       r41's setup and hold at SS and FF are not marked as estimates.
+     - low
+     - The plan marks them as estimates, as for the block.
+     - plan and release notes
+   * - D6
+     - The section's title names release 1.2 while its text calls the
+       derivative release 1.1.
+     - low
+     - The text now says that release 1.2 is the level ``txc_compact``,
+       which holds release 1.1's function.
+     - plan

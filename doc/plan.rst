@@ -1013,3 +1013,177 @@ netlist, and holds the ports, pins, pin order, outline, placement and clock
 tree of the 1.0 database frozen. The fillers that the new cells replace are
 named as exceptions of the placement check, and the two new flops as
 exceptions of the clock tree check, which counts them as new sinks.
+
+Release 1.2 compact derivative
+------------------------------
+
+The analyzer's second floorplan gives each correlator a slot of at most
+22,050 um2 of die at the same 1.2:1 shape, which is 86% of the block's
+25,650.9 um2. Release 1.2 is the level ``txc_compact``, which holds the
+function of release 1.1 (its RTL with the 1.1 patch, ID 0x54584302)
+implemented again from synthesis to GDS in that slot.
+Its function, modes, clocks, ports and every target other than the outline
+are those of the block. The block is not changed, and ``make`` still builds
+the 1.0 database and the 1.1 ECO on it.
+
+Both levels run the same flow scripts. The figures that differ stand in
+``flow/levels/txc.tcl`` and ``flow/levels/txc_compact.tcl``, which
+``flow/plan.tcl`` reads, and every object is still found by query. ``make
+compact-TARGET`` runs any target of the block on the derivative, in
+``build/txc_compact``, from a copy of the 1.1 netlist
+(``build/txc_eco1/1_synth.v``). The flops that 1.1 added are ordinary
+functional flops there, so they become scan flops and join the chains.
+
+Outline
+~~~~~~~
+
+The 1.1 netlist holds 8,287.3 um2 of standard cells (the LEF areas that the
+floorplan stage sums) and 4,681.6 um2 of macros. The die bound and the 2.16
+um margin fix the core. A core of height H and width 1.2 H fits the bound
+while (1.2 H + 4.32)(H + 4.32) is at most 22,050 um2, that is H up to
+131.59 um. The largest whole number of rows (0.27 um) below that is 487, so
+the core is 157.788 x 131.490 um (2,922 sites across) and the die 162.108 x
+135.810 um, or 22,015.9 um2. The netlist then fills 62.51% of the core, and
+this is the derivative's starting utilization, which the own checks hold
+within one point.
+
+.. list-table:: Outline of the block and the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - txc
+     - txc_compact
+   * - die (um)
+     - 174.960 x 146.610
+     - 162.108 x 135.810
+   * - die area (um2)
+     - 25,650.9
+     - 22,015.9
+   * - core (um)
+     - 170.640 x 142.290
+     - 157.788 x 131.490
+   * - starting utilization
+     - 53.32%
+     - 62.51%
+   * - area of the rows, outside macros, halos and side channels (um2)
+     - 17,065.6
+     - 13,532.8
+   * - share of the rows that the netlist's cells fill
+     - 48.4%
+     - 61.2%
+   * - global placement density
+     - 0.62
+     - 0.75
+
+After scan insertion, the clock trees and repair, the block holds about
+10,400 um2 of standard cells. In the derivative this is about 76% of the
+rows' area, against 61% in the block.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros keep the block's arrangement and offsets. Each FIFO column stacks
+four 28 um macros at a pitch of 30.24 um (14 macro grid steps of 2.16 um,
+which leaves a 2.24 um gap, narrower than two halos, so no row runs between
+them). A column is 118.72 um tall, which fits the 131.49 um core with 12.8 um
+to spare. The columns stand 4 um inside the west and east core edges, from
+y = 6.48 to 125.20 um.
+
+The ways are 84 um tall. Against the north edge they span y = 47.52 to
+131.52 um, 2.13 um below the core's top, and face each other across a 38 um
+channel (x = 62.08 to 100.06 um). The channel keeps the block's width because
+it holds the table's read cycle, the longest path of the design, from the
+macro outputs through the compare back to the macro inputs. The strip south
+of the ways, for the prefetch buffers, the merge, the input queue, the AHB
+slave and the registers, shrinks from 54.0 x 141.9 um in the block to 43.4 x
+129.1 um. The bands between the FIFO columns and the ways, which hold the
+ingress logic, narrow from about 33 um to about 27 um.
+
+Each side channel is the 4 um strip between the core edge and its FIFO
+column. It has no rows and a hard blockage, and carries the 522 capture pins
+of its side (130 for each port, plus the tap clock and reset). Each port's
+pins lie on M6 within the band of its own FIFO macro, 0.5 um in from the
+macro's ends, that is 27 um for 130 pins. M6 has a 0.064 um pitch and pins
+keep at least two tracks apart, so a band offers 211 places. The M6 power
+straps (a pair of 0.288 um straps every 5.4 um) cross each band five times
+and take about 12 tracks each time, which leaves about 180 places, so the
+130 pins use about 72% of them. The FIFO macros and their bands are those of
+the block, so the pin density does not change, although the edge is 10.8 um
+shorter. The tap
+clock and reset pins sit within 2 um of the middle of their edge.
+
+The 130 north pins (pair_data, pair_valid, pair_ready) lie on M5 and M7 over
+the 38 um mouth of the channel, as in the block. On the south edge,
+core_clk and core_rst_n sit at its west end, beside the west FIFO column
+(x = 16.5 to 20.5 um). The AHB pins take the second quarter of the core's
+width (x = 41.6 to 81.0 um, 39.4 um, which holds about 410 places on M5 at
+two 0.048 um tracks for 88 pins), and the 19 scan pins a strip of 15% of
+the core's width at the east end.
+
+Clock trunk
+~~~~~~~~~~~
+
+The core_clk mux sits beside its pin in the southwest corner, and the trunk
+runs on upper layers with double width and spacing to the core centre at
+(81.05, 67.91) um, where the tree starts. The trunk is about 130 um long,
+against about 140 um in the block, so the trunk's share of the 350 ps
+insertion budget falls slightly. The tap trees still grow from the middle of
+their edges and the hclk tree covers the AHB slave.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the block's layers and pitches: M1 and M2 rails on every row
+(0.54 um), M5 and M6 straps at 5.4 um, M7 at 10.8 um, M8 and M9 at 10.0 um
+for power only, and M5 straps at 2.16 um over every macro. The block's
+power of about 80 mW at TT now falls on 86% of the area, so the current
+density of the standard cells, which draw about 58 mW of it, rises with the
+rows' area by 1.26 times, while the macros keep their size and power. Static
+drop scales with the local current density where the straps are unchanged.
+The block's drop was 1.23% on VDD and 1.09% on VSS (r32), so about 1.55%
+and 1.37% are expected against the 3% limit. Sign-off measures it as for the
+block, with each rail fed along every M9 strap.
+
+Keep-outs
+~~~~~~~~~
+
+Every macro has a 2 um halo in which no row is kept. The side channels are
+hard blockages. A 3 um strip along each way's pin edge is kept free in global
+placement (a soft blockage), for the routes into the pins and the hold
+buffers on them.
+
+What changes with density
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the outline and the placement density differ from the block. Three
+effects of the higher density are watched at every stage:
+
+- The state flops of the 256 sets, about a third of the cell area, are
+  spread by the placer over much of the core. In the smaller core they have
+  less room, so their wires to the channel are shorter but the area around
+  the channel is more crowded.
+- The hold buffers at the way pins, ahead of the short flop-to-macro paths,
+  must find room in the 3 um strips and the crowded channel.
+- The channel's two mouths carry the north pins, the formatter and output
+  queue, and the input queue, and their routing congestion grows with the
+  cells around them.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI synthesizes the 1.1 netlist first (about two minutes), then takes the
+derivative through floorplan, power grid and placement with its floorplan
+check and ``signoff run --early``, on four threads beside the block's steps.
+It adds the 1.1 synthesis to the CI time, and the derivative's placement
+runs while the testbench and the block's placement run.
+
+Trial
+~~~~~
+
+The first trial of this outline (run r41) placed and globally routed the
+derivative with no congested gcell and met setup and hold at SS, TT and FF
+with global-route parasitics, so the floorplan above was kept. Timing on
+paths through the memories rests on their typical-only views and is an
+estimate at every corner. The macros are snapped to the 0.054 um site grid
+in x, and the channel measures 37.98 um.

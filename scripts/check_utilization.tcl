@@ -67,53 +67,14 @@ if {[catch {
   puts [format "netlist: %d instances, %.1f um2 of standard cells, %.1f um2 of macros" \
     $instances $cell_area $macro_area]
 
-  # Show the area left to cells, for comparison
-  # Macros grown by their halo and the hard blockages are merged on a grid
-  # of their own edges, so that overlaps count once.
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set halo [$inst getHalo]
-      set box [$inst getBBox]
-      if {$halo ne "NULL"} {
-        lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-      } else {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+  # Show the area of the rows, where cells can go, for comparison
+  # Macro halos and the side channels hold no rows.
+  set free_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free_area [expr {$free_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
   }
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      set box [$blockage getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set xs [list [$core xMin] [$core xMax]]
-  set ys [list [$core yMin] [$core yMax]]
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    lappend xs [expr {max([$core xMin], min([$core xMax], $x1))}] [expr {max([$core xMin], min([$core xMax], $x2))}]
-    lappend ys [expr {max([$core yMin], min([$core yMax], $y1))}] [expr {max([$core yMin], min([$core yMax], $y2))}]
-  }
-  set xs [lsort -integer -unique $xs]
-  set ys [lsort -integer -unique $ys]
-  set kept_out 0.0
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
-      foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-          set kept_out [expr {$kept_out + double([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
-          break
-        }
-      }
-    }
-  }
-  set free_area [expr {$core_width * $core_height - $kept_out / $dbu / $dbu}]
-  puts [format "area left to cells: %.1f um2 outside macros, halos and blockages, %.2f%% filled by the netlist's cells" \
+  puts [format "area left to cells: %.1f um2 of rows, %.2f%% filled by the netlist's cells" \
     $free_area [expr {100 * $cell_area / $free_area}]]
 
   # Judge the outline
