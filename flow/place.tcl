@@ -150,6 +150,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
+# Keep synchronizer first stages away from the lockup latches
+# Where a chain passes to another tree, the last flop of the first tree also drives the lockup
+# latch, so it must not be the first stage of a synchronizer either. Such a flop swaps places
+# with the nearest plain flop of its tree and edge ahead of it.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set list $members($chain)
+  for {set index 0} {$index < [llength $list] - 1} {incr index} {
+    set flop [lindex $list $index]
+    if {$tree_of($flop) eq $tree_of([lindex $list $index+1]) || ![takes_foreign_data $flop]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $list $other]
+      if {$tree_of($candidate) eq $tree_of($flop) && $edge_of($candidate) eq $edge_of($flop) \
+        && ![takes_foreign_data $candidate]} {
+        set list [lreplace [lreplace $list $other $other $flop] $index $index $candidate]
+        break
+      }
+    }
+    if {$other < 0} {
+      error "chain $chain leaves tree $tree_of($flop) at a synchronizer's first stage"
+    }
+  }
+  set members($chain) $list
+}
+
 # Connect a net to a pin, making the net when the pin's driver has none
 proc output_net {iterm name} {
   set net [$iterm getNet]
