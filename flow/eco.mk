@@ -2,8 +2,9 @@
 
 ECO_DB := $(BUILD_DIR)/7_eco.odb
 ECO_REPAIRED_DB := $(BUILD_DIR)/7_eco_repaired.odb
+# Only the shift repair step routes in detail, so only it takes the routing lock.
 ECO_RUN = $(call run_logged,$(LOG_DIR)/7_eco_$(1).log,env ECO_STEP=$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-  $(ROUTE_RUN) flow/eco.tcl)
+  $(if $(filter repair_shift,$(1)),$(ROUTE_RUN),$(OPENROAD_RUN)) flow/eco.tcl)
 
 .PHONY: eco
 
