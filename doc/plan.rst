@@ -1142,7 +1142,10 @@ density of the standard cells, which draw about 58 mW of it, rises with the
 rows' area by 1.26 times, while the macros keep their size and power. Static
 drop scales with the local current density where the straps are unchanged.
 The block's drop was 1.23% on VDD and 1.09% on VSS (r32), so about 1.55%
-and 1.37% are expected against the 3% limit. Sign-off measures it as for the
+and 1.37% were expected against the 3% limit. Sign-off of r43 measured
+1.23% and 1.09%, worst at a FIFO macro in both levels, so the drop is set by
+the macros' own power and straps, which the derivative shares with the
+block, and not by the cells' density. Sign-off measures it as for the
 block, with each rail fed along every M9 strap.
 
 Keep-outs
@@ -1176,7 +1179,12 @@ CI synthesizes the 1.1 netlist first (about two minutes), then takes the
 derivative through floorplan, power grid and placement with its floorplan
 check and ``signoff run --early``, on four threads beside the block's steps.
 It adds the 1.1 synthesis to the CI time, and the derivative's placement
-runs while the testbench and the block's placement run.
+runs while the testbench and the block's placement run. In r42, the CI run
+of commit ``66f2945`` from a clean clone, the 1.1 synthesis took 80 s and
+the derivative's steps 19 minutes 24 s, ending with the block's, and the
+whole run took 20 minutes 45 s beside an ECO stage on 12 threads. The
+derivative's placed DEF was identical to the one placed on three and on
+eight threads.
 
 Trial
 ~~~~~
@@ -1187,3 +1195,10 @@ with global-route parasitics, so the floorplan above was kept. Timing on
 paths through the memories rests on their typical-only views and is an
 estimate at every corner. The macros are snapped to the 0.054 um site grid
 in x, and the channel measures 37.98 um.
+
+Run r43 routed this floorplan in detail with no violation. The extracted
+routes missed setup by 17.6 ps at clock gate enables of the table's set
+groups, which the ECO stage repaired by upsizing four cells, and sign-off
+then passed every timing check (func setup +5.3 ps and hold +2.7 ps at FF).
+It also found a synchronizer's first stage driving a scan lockup latch,
+which the stitching now avoids (``runs/r43_compact.rst``).

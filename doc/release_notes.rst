@@ -17,7 +17,95 @@ Release 1.0 hands over the layout, the netlist and the timing views of the
 block. It is signed off by run r32, whose figures are listed below. Run
 r38, the release run of 1.1, built 1.0 again from an empty build folder
 with the same final DEF, sign-off figures and own check results. Release
-1.1 is a functional ECO on the 1.0 database and is described first.
+1.1 is a functional ECO on the 1.0 database. Release 1.2 is the compact
+derivative ``txc_compact``, which implements release 1.1 in the smaller
+outline of the analyzer's second floorplan. The newest release is described
+first.
+
+Release 1.2
+-----------
+
+Release 1.2 is the level ``txc_compact``: release 1.1's RTL and function
+(ID 0x54584302) implemented from its synthesized netlist to GDS in a die of
+162.108 x 135.810 um, within the 22,050 um2 slot of the second floorplan
+(``doc/plan.rst``, section Release 1.2 compact derivative). It is built by
+the block's flow scripts with the figures of ``flow/levels/txc_compact.tcl``
+(``make compact-gds``), and its sign-off configuration is
+``signoff/txc_compact.toml``. Its views keep the top module name
+``txc_top``, so a chip uses either the block or the derivative, not both
+under one name. The block and its 1.1 ECO are unchanged.
+
+Release 1.2 is **not signed off**. Its figures come from run r43
+(``runs/r43_compact.rst``), in the main checkout at commit ``66f2945``, and
+not from a release run from a clean checkout. Sign-off of r43 read
+``SIGNOFF FAIL txc_compact: 27 passed; failed: crossings, record``, and
+every own check passed. The crossings failure is a scan lockup latch on a
+synchronizer's first stage, which the stitching of commit ``7bad681`` now
+avoids, and the record failure goes once a run with ``--record`` writes the
+derivative's rows. Both stand in ``tb/pending``.
+
+.. list-table:: The block against the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - txc, release 1.0 (r32)
+     - txc_compact, release 1.2 (r43)
+   * - die
+     - 174.960 x 146.610 um, 25,650.9 um2
+     - 162.108 x 135.810 um, 22,015.9 um2
+   * - core
+     - 170.640 x 142.290 um, 24,280.4 um2
+     - 157.788 x 131.490 um, 20,747.5 um2
+   * - starting utilization
+     - 53.32%
+     - 62.51%
+   * - standard cells in the final database, share of the rows
+     - 10,375.6 um2, 60.8%
+     - 10,342.5 um2, 76.4%
+   * - func setup at SS / TT / FF
+     - +18.8 / +21.7 / +16.6 ps
+     - +6.8 / +7.3 / +5.3 ps
+   * - func hold at SS / TT / FF
+     - +40.6 / +21.2 / +6.0 ps
+     - +41.2 / +21.7 / +2.7 ps
+   * - hold buffers
+     - 4.63% (4,703 cells)
+     - 4.79% (4,856 cells)
+   * - core_clk insertion at SS, skew at SS / TT / FF
+     - 315.0 ps; 54.3 / 50.0 / 48.7 ps
+     - 317.4 ps; 53.9 / 48.1 / 45.7 ps
+   * - worst skew of the other trees at SS
+     - 45.0 ps (tap_b_clk)
+     - 58.3 ps (tap_b_clk)
+   * - static drop VDD / VSS
+     - 1.23% / 1.09%
+     - 1.23% / 1.09%
+   * - power at TT, workload
+     - 80.0 mW
+     - 79.5 mW
+   * - SLVT share
+     - 2.42%
+     - 2.17%
+
+Timing through the memories, the power and the static drop rest on the
+memories' typical-only views and are estimates, as for the block.
+
+Known weaknesses of release 1.2:
+
+- It is not signed off: the crossings and record checks of r43 are open,
+  and the stitching fix has not yet been taken through detailed routing and
+  sign-off.
+- The derivative has less timing margin than the block: +5.3 ps of setup
+  and +2.7 ps of hold at FF, against +16.6 and +6.0 ps. Its extracted routes
+  missed setup by 17.6 ps at the table's clock gate enables before the ECO
+  stage repaired them.
+- The block's final DEF with the shared flow is identical to that of r40,
+  a rebuild of the commit before the change (r44), but r38's own final
+  DEFs were lost with its machine, and the 1.1 ECO has not been built again
+  since the change. The identity of both final DEFs with r38's therefore
+  rests on r40 and on the ECO's scripts being unchanged, until a release run
+  compares them.
 
 Release 1.1
 -----------

@@ -74,6 +74,12 @@ table (``index.rst``).
      - release 1.0 and the release 1.1 ECO from a clean clone and an empty
        build folder: SIGNOFF PASS for txc and txc_eco1, every own check
        passed on both, and the same final DEFs as r32 and r37.
+   * - r43
+     - ``66f2945``
+     - the compact derivative txc_compact in the main checkout: every
+       timing, routing and physical check passed, crossings (a scan lockup
+       latch on a synchronizer's first stage) and record open, every own
+       check passed.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

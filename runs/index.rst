@@ -255,6 +255,60 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r45
+     - 7bad681 (clone, own build folder)
+     - compact derivative with the corrected stitching: detailed routing done, ECO stage running when last read
+     - +4.6 at global route
+     - 0
+     - +4.4 at global route
+     - 0
+     - not reached
+     - 10,337 at global route
+   * - r44
+     - 72c6ca4 (main checkout)
+     - release 1.0 to the final database with the flow shared between levels; final DEF identical to r40's
+     - +16.6 (SS, extracted)
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0 router violations
+     - 10,375.6
+   * - r43 (``r43_compact.rst``)
+     - 66f2945 (main checkout)
+     - compact derivative to GDS, sign-off command and own checks: SIGNOFF FAIL (crossings, record), every own check passed
+     - +5.3 (SS, extracted; +6.8 at sign-off)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 router violations after each detailed route
+     - 10,342.5
+   * - r42 (CI)
+     - 66f2945
+     - CI with the derivative's placement beside the block's steps: 7 passed, 0 failed
+     - as r40 and r41
+     - 0
+     - not reported
+     - not run
+     - not run
+     - not kept
+   * - r41 (``r41_compact_trial.rst``)
+     - 72c6ca4 (main checkout)
+     - compact derivative to global routing
+     - +2.6 at global route
+     - 0
+     - +2.8 at global route
+     - 0
+     - not run
+     - 10,342 at global route
+   * - r40 (``r40_reference.rst``)
+     - b276b36 (clean clone, empty build folder)
+     - release 1.0 to GDS, the reference DEF before the flow was shared
+     - +16.6 (SS, extracted)
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0 router violations
+     - 10,375.6
    * - r38 (``r38_release11.rst``)
      - b1081e9 (clean clone, empty build folder)
      - make signoff: 1.0 and the release 1.1 ECO, every stage and check; SIGNOFF PASS on txc and txc_eco1, every own check passed on both
@@ -374,6 +428,28 @@ HOME (``bash .ci/run``, ``THREADS=8``): 5 passed, 0 failed, in 14 minutes.
 r35 is the same for commit ``98b7d31``, which adds only r34's record and
 script, the r33 and r34 lines of this index and a line of the release
 notes: 5 passed, 0 failed, in 14 minutes.
+
+r40 to r45 are the runs of the compact derivative and of the shared flow.
+r40 (``r40_reference.rst``) built 1.0 from the last commit before the flow
+was shared, as the reference DEF. r41 (``r41_compact_trial.rst``) tried the
+derivative's outline to global routing, and r43 (``r43_compact.rst``) took
+it to sign-off. r42 is the CI run of commit ``66f2945`` from a clean clone
+with an empty HOME (``bash .ci/run``): 7 passed, 0 failed, in 20 minutes 45
+seconds beside an ECO stage on 12 threads, the derivative's placement
+(``compact-ci``, 19 minutes 24 seconds) included. r44 built 1.0 with the
+shared flow of ``72c6ca4`` in the main checkout, on 12 threads, to compare
+its final DEF with r40's. Make ran it to the ECO stage's repair steps, and
+the ECO stage's two report steps and the final stage were then run by hand
+with the same commands, because the ECO stage's report steps had queued for
+the routing lock behind the derivative. Its ECO report equals r40's, and its
+final DEF is byte-identical to r40's (SHA-256 ``171ca532...``), so the
+shared flow leaves the block unchanged. Its GDS and views were not built. r45
+runs the derivative with the corrected stitching in a clone of ``7bad681``:
+its placement puts ``read_gray[2]`` ahead of the lockup latch instead of the
+synchronizer's first stage, global routing met timing (+4.6 ps setup, +4.4
+ps hold), and the block's placed DEF with the same change is identical to
+r40's. r45 was in its ECO stage when this table was written. Since r44 only
+the ECO stage's shift repair step takes the routing lock.
 
 r38: see ``r38_release11.rst``. The release run of release 1.1 from an
 empty build folder: 1.0 and the ECO each read SIGNOFF PASS, every own check

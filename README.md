@@ -11,91 +11,61 @@ table ways, taken from SystemVerilog RTL through an own Yosys and OpenROAD
 flow driven by make. The analyzer places one block for each eight-port
 capture group.
 
-![Release 1.1 layout with the 85 cells of the ECO marked, run r38](runs/r38_layout.png)
+A compact derivative, `txc_compact` (release 1.2), implements release 1.1 in
+a die of 162.108 x 135.810 um (22,015.9 um2) for the analyzer's second
+floorplan, with the same flow scripts.
 
-Release 1.0 of the block is **signed off**. Run r32, `make signoff` of commit `42675dd`
-from a clean checkout with an empty build folder, gave `SIGNOFF PASS` and
-every own check passed (`runs/r32_release.rst`). The flow, RTL, constraints
-and checks of `42675dd` are those of `48cb46a`; later commits change only
-documents and run records. The figures below come from r32.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at SS, TT and FF, func and shift | met | func +18.8 / +21.7 / +16.6 ps; shift +494.9 / +569.9 / +611.8 ps at SS / TT / FF (sign-off, extracted) | r32 |
-| hold at SS, TT and FF, func and shift | met | func +40.6 / +21.2 / +6.0 ps; shift +40.6 / +21.7 / +6.0 ps at SS / TT / FF | r32 |
-| slew, capacitance, fanout | within the library's limits | worst slew 282.0 ps at FF (limit 320), worst load 12.28 fF at SS (limit 23.04) | r32 |
-| clock edges | at most 60 ps at TT | 47.9 ps (sign-off, both modes) | r32 |
-| hold buffers | at most 8% of cell area | 4.63% (4,703 delay cells, 480.0 um2), own check on the final database | r32 |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 260.7 to 315.0 ps at SS, 208.1 to 258.1 at TT, 181.0 to 229.7 at FF, extracted from the detailed routes | r32 |
-| skew of every tree | at most 80 ps at SS, TT and FF | core_clk 54.3 / 50.0 / 48.7 ps at SS / TT / FF; tap_a_clk 38.6, tap_b_clk 45.0, hclk 4.9 at SS | r32 |
-| starting utilization, aspect | 53%, 1.2:1 | 53.32%, 1.199:1 | r32 |
-| SLVT share | at most 32% of cells | 2.42% (1,647 of 67,993 cells, the clock trees), own check on the final database | r32 |
-| routing layers | M1 to M7, M8 and M9 power only | M2 to M7 signal wire, 355 um on M7; the routing check passes | r32 |
-| static IR drop | at most 3% per rail | 1.23% (8.6 mV), an estimate on the typical SRAM views | r32 |
-| record-to-pair latency | at most 7 cycles | 6, or 7 behind another table operation (`make latency`) | r32 |
-| sustained throughput | at least 980 records per 1,000 cycles | 1000 (`bench_records_per_kcycle`) | r32, test=workload |
-| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 (sign-off count); 67,993 standard cells and ten macros in the final database | r32 |
-
-Power (80.0 mW at TT), IR drop and every timing figure on a path through a
-memory macro are estimates, because the memories have only a typical view.
-
-## Release 1.1
-
-Release 1.1 adds CONTROL[16] COUNTER_CLEAR and the ID 0x54584302
-(`doc/interface.rst`, Release 1.1) as a functional ECO on the 1.0 routed
-database: `make eco1` copies the frozen sources to `build/txc_eco1/src`,
-applies the patches in `eco/`, synthesizes the patched RTL as the
-equivalence reference, finds the change's cut nets in the 1.0 netlist
-(`eco/find_cuts.py`), and runs the ECO stage `eco/eco1.tcl` on
-`build/txc/8_final.odb`, then writes its GDS and views. Its sign-off
-configuration is `signoff/txc_eco1.toml`, and `make signoff` runs the ECO,
-the sign-off command on it, its timing reports and every own check on its
-database after those of 1.0. `make ci` runs the patched bench too
-(`eco1-bench`).
-
-| figure | goal or limit | release 1.1, run r38 |
-|---|---|---|
-| cells added / moved | at most 162 / 0 | 85 / 0 (sign-off frozen check; 0 removed, 0 resized) |
-| nets rerouted | at most 320 | 199 |
-| sign-off command | SIGNOFF PASS | `SIGNOFF PASS txc_eco1: 29 passed` |
-| func setup at SS / TT / FF | met | +19.0 / +21.7 / +16.6 ps (1.0: +18.8 / +21.7 / +16.6) |
-| func hold at SS / TT / FF | met | +40.5 / +21.6 / +6.0 ps (1.0: +40.6 / +21.2 / +6.0) |
-| shift setup / hold at SS | met | +494.2 / +40.5 ps |
-| own checks | pass | all passed (scan shift, four-state with ID 0x54584302, utilization 53.41%, hold buffers 4.63%, SLVT 2.42%, core_clk insertion 314.9 ps and skew 54.2 ps at SS, latency 6 cycles, views) |
-
-Release 1.1 is **signed off**. Run r38 (`runs/r38_release11.rst`) is
-`make signoff THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` of commit
-`b1081e9` from a clean checkout with an empty build folder, in 3 hours 12
-minutes: it built 1.0 and read `SIGNOFF PASS txc: 28 passed`, then built
-the ECO on that database and read `SIGNOFF PASS txc_eco1: 29 passed`, and
-every own check passed on both final databases. The 1.1 figures above come
-from r38; the timing columns are those of `eco/eco1_timing.tcl` on both
-databases. Later commits change only documents and run records. r38's
-final DEFs are identical to those of r32 (1.0) and r37 (the first ECO run
-that met timing, in the main checkout). Its hand-off reports are
-`runs/r38_handoff_txc.rpt` and `runs/r38_handoff_txc_eco1.rpt`, and its
-layout picture with the new cells marked is `runs/r38_layout.png`. The
-weaknesses of release 1.1 are listed in `doc/release_notes.rst`.
+![Release 1.2, the compact derivative txc_compact, final layout of run r43](runs/r43_layout.png)
 
 ## Status
 
-The list of open items is `tb/pending`, taken from the lock with its one
-row that describes the list (key `*`); no open item is on it. The release bars on r38's build, `signoff run
-signoff/txc.toml --release` and `signoff run signoff/txc_eco1.toml
---release`, read `SIGNOFF PASS txc: 29 passed` and `SIGNOFF PASS txc_eco1:
-30 passed`, each with the record check at 18 of 18 items against
-`runs/signoff.csv`. The hand-off reports are `runs/r32_handoff.rpt` (1.0),
-`runs/r38_handoff_txc.rpt` and `runs/r38_handoff_txc_eco1.rpt`, and
-`runs/signoff.csv` is the sign-off record of both levels: r32 and r37 wrote
-it, and r38 wrote the same figures again. The apply registers' load enable in the table
-(`rtl/txc_table.sv`) stuck at 1 is an equivalent mutant: every reader of
-those registers is qualified by apply_valid, which is the load enable one
-edge later, so whenever they are read they hold what the edge before
-loaded, with the enable or without it. The known weaknesses of the
-testbench, the flow and the own checks, and the limits that matter at chip
+| release | level | state | run, commit |
+|---|---|---|---|
+| 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 |
+| 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`) |
+| 1.2 | `txc_compact`, 1.1 in the smaller outline | **not signed off**: `SIGNOFF FAIL txc_compact: 27 passed; failed: crossings, record`, every own check passed | r43, `66f2945` (`runs/r43_compact.rst`), in the main checkout |
+
+The flow scripts are shared by the levels since commit `72c6ca4`, and with
+them the block's final DEF is byte-identical to that of r40, a rebuild of
+the commit before (r44, `runs/index.rst`). The open items are listed in `tb/pending`, the list that the lock gives
+(its first row, key `*`, describes the list). Release 1.2's crossings
+failure is a scan lockup latch on a synchronizer's first stage, which the
+stitching now avoids (commit `7bad681`, not yet through sign-off), and its
+record failure goes once `make signoff SIGNOFF_FLAGS=--record` writes its
+rows. The weaknesses of every release, and the limits that matter at chip
 level, are listed in the release notes (`doc/release_notes.rst`). How to
 connect and time the block is in the integration guide
 (`doc/integration.rst`), and the history of the runs in `runs/history.rst`.
+
+| target | limit | txc, 1.0 (r32) | txc_compact, 1.2 (r43) |
+|---|---|---|---|
+| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +6.8 / +7.3 / +5.3 ps |
+| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +41.2 / +21.7 / +2.7 ps |
+| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +432.0 / +41.2 ps |
+| slew, capacitance, fanout | within the library's limits | met (sign-off) | met (sign-off) |
+| clock edges | at most 60 ps at TT | 47.9 ps | 51.8 ps |
+| hold buffers | at most 8% of cell area | 4.63% | 4.79% |
+| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 317.4 ps at SS |
+| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 58.3 ps (tap_b_clk, SS) |
+| starting utilization, aspect | 53%, 1.2:1 (block); die at most 22,050 um2 at 1.2:1 (derivative) | 53.32%, 1.199:1 | 62.51%, 1.200:1, die 22,015.9 um2 |
+| SLVT share | at most 32% of cells | 2.42% | 2.17% |
+| routing layers | M1 to M7, M8 and M9 power only | met | met |
+| static IR drop | at most 3% per rail | 1.23% | 1.23% |
+| record-to-pair latency | at most 7 cycles | 6, 7 behind another operation | 6, 7 behind another operation |
+| sustained throughput | at least 980 records per 1,000 cycles | 1000 | 1000 |
+| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 | 61,027 (the 1.1 RTL) |
+
+Power (80.0 mW and 79.5 mW at TT), IR drop and every timing figure on a path
+through a memory macro are estimates, because the memories have only a
+typical view. The 1.1 ECO's figures are in the release notes.
+
+Release 1.1 adds CONTROL[16] COUNTER_CLEAR and the ID 0x54584302
+(`doc/interface.rst`, Release 1.1) as a functional ECO on the 1.0 routed
+database (`make eco1`, patches in `eco/`, sign-off configuration
+`signoff/txc_eco1.toml`). Release 1.2 runs the block's rules on the 1.1
+netlist in `build/txc_compact` (`make compact-TARGET`, such as `make
+compact-gds`), with the outline of `flow/levels/txc_compact.tcl` and the
+sign-off configuration `signoff/txc_compact.toml`.
 
 ## Using the repository
 
@@ -115,23 +85,30 @@ It regenerates the test cases and compares them with the committed ones, runs
 takes the design through synthesis, floorplan, power grid, scan stitching
 and placement, checks the placed database (constraints, unconstrained
 endpoints, macros, supplies), runs `signoff run --early` on it, and holds it
-to the floorplan and scan targets with `scripts/check_floorplan`. `.ci/run`
-installs what is missing and calls it. A run from a clean checkout took 13
-to 44 minutes in the recorded CI runs (`runs/history.rst`).
+to the floorplan and scan targets with `scripts/check_floorplan`. It also
+synthesizes the 1.1 RTL and, beside the steps above, places the compact
+derivative and runs its floorplan check and `signoff run --early`
+(`compact-ci`). `.ci/run` installs what is missing and calls it. A run from
+a clean checkout took 13 to 44 minutes in the recorded CI runs
+(`runs/history.rst`), and 20 minutes 45 seconds with the derivative (r42).
 
-`make signoff` builds every stage to GDS, runs `signoff run
-signoff/txc.toml`, builds the hand-off views, and then runs the project's
-own checks: the scan
+`make signoff` builds every level to GDS, runs the sign-off command on it,
+builds the hand-off views, and then runs the floorplan check and the
+project's own checks: the block (`signoff/txc.toml`), then the 1.1 ECO on its
+final database (`signoff/txc_eco1.toml`), and beside them the compact
+derivative (`signoff/txc_compact.toml`, on `COMPACT_THREADS`, default 8, its
+log in `build/txc_compact/signoff.log`). The levels take turns at detailed
+routing and at the sign-off command. The own checks are the scan
 shift simulation through every chain, the four-state reset simulation, the
 targets that the sign-off command does not measure (utilization,
 hold-buffer area, SLVT share, insertion and skew of each tree at SS, TT and
 FF, record-to-pair latency), and the check of the hand-off views. Each own
 check writes its verdict line to `build/txc/reports/own/`, and each has a
 `-fault` target that shows it failing on a bad input made at run time.
-Last, it writes the hand-off report, `build/txc/reports/handoff.rpt`. A
-failed step does not stop the run, which fails at the end and names the
-failed steps. Only `SIGNOFF PASS` with every own check passing is signed
-off. The run takes about three hours and a quarter on 12 threads: in r38, 1 hour 43 minutes to the 1.0 sign-off verdict, 1 hour 58 minutes to the end of 1.0's own checks, and 3 hours 12 minutes in all with the release 1.1 ECO and its checks. When the ECO stage
+Last, it writes the hand-off report, `build/txc/reports/handoff.rpt`, and
+the same for each level in its own folder. A failed step does not stop the
+run, which fails at the end and names the levels with failed steps. Only `SIGNOFF PASS` with every own check passing is signed
+off. The run takes about three hours and a quarter on 12 threads: in r38, 1 hour 43 minutes to the 1.0 sign-off verdict, 1 hour 58 minutes to the end of 1.0's own checks, and 3 hours 12 minutes in all with the release 1.1 ECO and its checks. The derivative's chain needs about three hours of its own on eight threads (r41 and r43: 52 minutes of detailed routing and an hour of ECO stage), and its routing waits while the block routes, so a run of all three levels is expected to take over four hours. When the ECO stage
 does repair, its detailed routing routes the whole block again from the global routes.
 `ROUTE_ITERATIONS` (default 24) bounds the detailed router's rounds, in
 detailed routing and in the ECO stage; the violations that remain are
@@ -167,10 +144,10 @@ line.
 | `rtl/` | the RTL, one module per file, with wrappers for the memories, clock gates, clock muxes and synchronizers |
 | `sim/` | simulation models of the two memory macros, the table way's with a check of its enables |
 | `model/` | the reference model and the generator of `tests/cases/` |
-| `tb/` | the self-checking testbench (twelve runs), the gate-level bench of the scan shift and four-state checks, and the latency bench |
+| `tb/` | the self-checking testbench (twelve runs), the gate-level bench of the scan shift and four-state checks, the latency bench, and the list of open items (`pending`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | one Tcl script per flow stage, with the make rules of each group of stages |
+| `flow/` | one Tcl script per flow stage, with the make rules of each group of stages, and in `flow/levels/` the outline and floorplan figures of each level |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the three levels and their locked limits |
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the integration guide, the release notes and the design review |
 | `runs/` | the run table, the history of the runs, a record of each run that decided something, and the layout picture |
