@@ -451,6 +451,11 @@ ps hold), and the block's placed DEF with the same change is identical to
 r40's. r45 was in its ECO stage when this table was written. Since r44 only
 the ECO stage's shift repair step takes the routing lock.
 
+r46 is the CI run of commit ``b170efa`` from a clean clone with an empty
+HOME (``bash .ci/run``): 7 passed, 0 failed, in 18 minutes 57 seconds
+beside r45's ECO stage, the derivative's placement (``compact-ci``, 17
+minutes 38 seconds) included.
+
 r38: see ``r38_release11.rst``. The release run of release 1.1 from an
 empty build folder: 1.0 and the ECO each read SIGNOFF PASS, every own check
 passed on both, and both final DEFs are identical to those of r32 and r37.
