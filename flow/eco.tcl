@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] levels $design.tcl]
 set_thread_count $threads
 
 # Choose the step
@@ -184,12 +185,18 @@ set summary [open [file join $reports_dir eco_$step.rpt] w]
 # A setup miss of more than 100 ps has a cause that belongs to an earlier stage, and so has a
 # larger count of electrical misses. Setup repair sizes and swaps cells but adds no buffers,
 # since its buffering reads the global routes, which a routed database can leave partial.
+# The electrical repair finds its misses on the extracted wires but buffers by the placement
+# estimate, so a level may give it a slew margin (eco_slew_margin in flow/levels).
 if {$mode eq "func"} {
   set electrical_limit 100
   set electrical [electrical_violation_count]
   if {$electrical > 0 && $electrical <= $electrical_limit} {
     unset_case_analysis [get_ports scan_enable]
-    repair_design -verbose
+    if {$eco_slew_margin > 0} {
+      repair_design -slew_margin $eco_slew_margin -verbose
+    } else {
+      repair_design -verbose
+    }
     set_case_analysis 0 [get_ports scan_enable]
   }
   set setup_limit -100.0

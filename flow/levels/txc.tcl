@@ -20,3 +20,7 @@ set place_density 0.62
 # Global placement leaves a strip along each way's pin edge free, for the routes into the pins
 # and the hold buffers on them.
 set way_pin_strip 3.0
+
+# Slew margin of the electrical repair on the routed database
+# None: the block's repair meets the limit once extracted (r32, r38).
+set eco_slew_margin 0

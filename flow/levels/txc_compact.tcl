@@ -18,3 +18,9 @@ set place_density 0.75
 
 # Pin edges of the ways
 set way_pin_strip 3.0
+
+# Slew margin of the electrical repair on the routed database
+# The global-route stage's margin (route.tcl): in r47 the repair without a margin put one
+# buffer on a scan_enable net of 93 SE pins that met the limit by the placement estimate,
+# and 14 of them were up to 9 ps over the 0.32 ns limit at FF once extracted.
+set eco_slew_margin 20
