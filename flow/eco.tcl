@@ -214,7 +214,13 @@ if {$mode eq "func"} {
 # there. A driver with a sink within 5 ps of the bar takes the next size, because the stage
 # routes the block again when it changes anything: in r28 that moved a tap-tree leaf's edge
 # from 55.8 to 60.02 ps (27 sinks within 17 um of a BUFx16f, one of them a FIFO clock pin).
+# A level may first take the macro clock pins off such leaves (split_macro_clock_pins,
+# eco_split_macro_clocks in flow/levels), which the upsizing then times without the macro.
 if {$mode eq "func"} {
+  if {$eco_split_macro_clocks} {
+    set split_macro_pins [split_macro_clock_pins TT 55.0]
+    puts $summary [format "%-5s macro clock pins: %d on leaf buffers of their own" $mode $split_macro_pins]
+  }
   lassign [upsize_slow_clock_drivers TT 60.0 5.0] upsized_clock_drivers largest_clock_drivers
   puts $summary [format "%-5s clock edges: %d drivers upsized, %d already the largest" \
     $mode $upsized_clock_drivers $largest_clock_drivers]

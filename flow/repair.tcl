@@ -152,6 +152,65 @@ proc isolate_far_clock_sinks {corner bar distance} {
   return $isolated
 }
 
+# Buffer that drives a macro clock pin taken off a slow leaf
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+
+# Give each macro clock pin on a slow clock net a leaf buffer of its own
+# A FIFO macro's clock pin loads 25 fF, as much as a dozen registers. In the derivative's
+# r47, FIFO 2's read clock pin sat at the end of a leaf whose registers near it had edges up
+# to 62.7 ps at TT once routed: upsizing the leaf buffer to the largest had not helped, since
+# the wire to the macro set those edges, and legalization had put the larger buffer 6.5 um
+# further from its sinks. A buffer beside the macro pin,
+# driven from the leaf buffer's input net, takes the macro off the leaf at the same depth of
+# the tree. The leaf's wires are taken off, so that it is routed again without the macro.
+# Only nets driven by a buffer are split. Returns the number of macro pins so moved.
+proc split_macro_clock_pins {corner bar} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::macro_clock_buffer]
+  set moved 0
+  dict for {net slew} [slow_clock_nets [clock_sink_pins 0] $corner $bar] {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] has no place"
+      }
+      set box [$inst getBBox]
+      if {$x > ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x $x
+      } else {
+        set buffer_x [expr {$x - [$master getWidth]}]
+      }
+      set name "clkmacro_${moved}"
+      set buffer [odb::dbInst_create $block $master $name]
+      set macro_net [odb::dbNet_create $block "${name}_net"]
+      $macro_net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      $iterm disconnect
+      $iterm connect $macro_net
+      [$buffer findITerm Y] connect $macro_net
+      $buffer setLocation $buffer_x [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts [format "macro clock pin %s/%s taken off %s (sink edge %.1f ps at %s), now on %s from %s" \
+        [$inst getName] [[$iterm getMTerm] getName] [$net getName] $slew $corner $name \
+        [[$input getNet] getName]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Raise the hold uncertainty at the macro clock pins for a repair on estimated wires
 # On r14's routed database, the extracted hold slack into the table ways' write data was up to
 # 15 ps below the global-route estimate of the same paths, where the clock reaches the macro

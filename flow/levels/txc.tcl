@@ -24,3 +24,7 @@ set way_pin_strip 3.0
 # Slew margin of the electrical repair on the routed database
 # None: the block's repair meets the limit once extracted (r32, r38).
 set eco_slew_margin 0
+
+# Macro clock pins taken off slow clock leaves in the repair on the routed database
+# No: the block's leaves meet the clock edge bar once routed (r32, r38).
+set eco_split_macro_clocks 0

@@ -24,3 +24,8 @@ set way_pin_strip 3.0
 # buffer on a scan_enable net of 93 SE pins that met the limit by the placement estimate,
 # and 14 of them were up to 9 ps over the 0.32 ns limit at FF once extracted.
 set eco_slew_margin 20
+
+# Macro clock pins taken off slow clock leaves in the repair on the routed database
+# Yes: in r47 a FIFO read clock pin of 25 fF at the end of a leaf left its registers' edges
+# at up to 62.7 ps at TT (split_macro_clock_pins in flow/repair.tcl).
+set eco_split_macro_clocks 1
