@@ -1202,3 +1202,19 @@ groups, which the ECO stage repaired by upsizing four cells, and sign-off
 then passed every timing check (func setup +5.3 ps and hold +2.7 ps at FF).
 It also found a synchronizer's first stage driving a scan lockup latch,
 which the stitching now avoids (``runs/r43_compact.rst``).
+
+The release run r47 (``runs/r47_release12.rst``) showed two more effects of
+the density, both at the ECO stage on the routed database:
+
+- Its electrical repair buffered a scan_enable net of 93 SE pins by the
+  placement estimate, and once extracted 13 of them were up to 9 ps over
+  the 0.32 ns slew limit at FF. The derivative's ECO repair now takes the
+  20% slew margin that the global-route stage uses (``eco_slew_margin``).
+- A leaf that ends at FIFO 2's 25 fF read clock pin left a register near
+  the macro with a 62.7 ps edge at TT. Upsizing the leaf buffer did not
+  help, and the larger cell was legalized 6.5 um further from its sinks in
+  the crowded rows. The derivative's ECO stage now gives such a macro pin a
+  buffer of its own (``eco_split_macro_clocks``).
+
+Neither change has yet been taken through detailed routing and sign-off.
+The block's figures leave both off, and its repair commands are unchanged.

@@ -35,22 +35,39 @@ the block's flow scripts with the figures of ``flow/levels/txc_compact.tcl``
 ``txc_top``, so a chip uses either the block or the derivative, not both
 under one name. The block and its 1.1 ECO are unchanged.
 
-Release 1.2 is **not signed off**. Its figures come from run r43
-(``runs/r43_compact.rst``), in the main checkout at commit ``66f2945``, and
-not from a release run from a clean checkout. Sign-off of r43 read
-``SIGNOFF FAIL txc_compact: 27 passed; failed: crossings, record``, and
-every own check passed. The crossings failure is a scan lockup latch on a
-synchronizer's first stage, which the stitching of commit ``7bad681`` now
-avoids, and the record failure goes once a run with ``--record`` writes the
-derivative's rows. Both stand in ``tb/pending``.
+Release 1.2 is **not signed off**. Its figures come from run r47
+(``runs/r47_release12.rst``), the release run ``make signoff`` of commit
+``17035c5`` from a clean clone with an empty build folder, which built all
+three levels. Sign-off of the derivative read ``SIGNOFF FAIL txc_compact:
+26 passed; failed: clocks, electrical``, and every own check passed on its
+database. In the same run the block and the 1.1 ECO read SIGNOFF PASS, and
+their final DEFs are identical to those of r38.
 
-.. list-table:: The block against the derivative
+- electrical: 14 SE pins of clock gates were up to 9 ps over the 0.32 ns
+  slew limit at FF (0.329 ns), 13 of them on one scan_enable net that the
+  ECO stage's electrical repair had buffered by its placement estimate.
+  Commit ``101337d`` gives the derivative's repair the 20% slew margin of
+  the global-route stage; it has not yet been taken through detailed
+  routing and sign-off.
+- clocks: one register clock pin had a 62.7 ps edge at TT, over the 60 ps
+  bar, on a leaf that ends at a FIFO macro's 25 fF read clock pin and whose
+  driver the ECO stage had upsized to the largest buffer. Commit ``012962c``
+  lets the derivative's ECO stage take such a macro pin off its leaf onto a
+  buffer of its own; it has not yet been taken through detailed routing and
+  sign-off either.
+
+Both stand in ``tb/pending``, the list of open items.
+
+.. list-table:: The block against the derivative (run r47, commit ``17035c5``)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - txc, release 1.0 (r32)
-     - txc_compact, release 1.2 (r43)
+     - txc, release 1.0
+     - txc_compact, release 1.2
+   * - sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL: clocks, electrical; 26 passed
    * - die
      - 174.960 x 146.610 um, 25,650.9 um2
      - 162.108 x 135.810 um, 22,015.9 um2
@@ -65,19 +82,25 @@ derivative's rows. Both stand in ``tb/pending``.
      - 10,342.5 um2, 76.4%
    * - func setup at SS / TT / FF
      - +18.8 / +21.7 / +16.6 ps
-     - +6.8 / +7.3 / +5.3 ps
+     - +3.0 / +6.3 / +4.9 ps
    * - func hold at SS / TT / FF
      - +40.6 / +21.2 / +6.0 ps
-     - +41.2 / +21.7 / +2.7 ps
+     - +40.1 / +20.9 / +2.6 ps
+   * - worst slew at an SE pin, at FF (limit 0.32 ns)
+     - 0.282 ns
+     - 0.329 ns (14 pins over)
+   * - worst clock edge at TT (limit 60 ps)
+     - 47.9 ps
+     - 62.7 ps (1 pin over)
    * - hold buffers
      - 4.63% (4,703 cells)
-     - 4.79% (4,856 cells)
+     - 4.78% (4,846 cells)
    * - core_clk insertion at SS, skew at SS / TT / FF
      - 315.0 ps; 54.3 / 50.0 / 48.7 ps
-     - 317.4 ps; 53.9 / 48.1 / 45.7 ps
+     - 315.0 ps; 53.3 / 47.3 / 44.7 ps
    * - worst skew of the other trees at SS
      - 45.0 ps (tap_b_clk)
-     - 58.3 ps (tap_b_clk)
+     - 60.0 ps (tap_b_clk)
    * - static drop VDD / VSS
      - 1.23% / 1.09%
      - 1.23% / 1.09%
@@ -93,19 +116,16 @@ memories' typical-only views and are estimates, as for the block.
 
 Known weaknesses of release 1.2:
 
-- It is not signed off: the crossings and record checks of r43 are open,
-  and the stitching fix has not yet been taken through detailed routing and
-  sign-off.
-- The derivative has less timing margin than the block: +5.3 ps of setup
-  and +2.7 ps of hold at FF, against +16.6 and +6.0 ps. Its extracted routes
-  missed setup by 17.6 ps at the table's clock gate enables before the ECO
-  stage repaired them.
-- The block's final DEF with the shared flow is identical to that of r40,
-  a rebuild of the commit before the change (r44), but r38's own final
-  DEFs were lost with its machine, and the 1.1 ECO has not been built again
-  since the change. The identity of both final DEFs with r38's therefore
-  rests on r40 and on the ECO's scripts being unchanged, until a release run
-  compares them.
+- It is not signed off: the electrical and clocks checks of r47 are open
+  (above). The electrical fix is reasoned from the global-route stage and
+  seen to add buffers on r47's routed database, but not yet seen at
+  sign-off, and so is the clock leaf fix.
+- The derivative has less timing margin than the block: +3.0 ps of setup
+  at SS and +2.6 ps of hold at FF, against +16.6 and +6.0 ps. Before the
+  ECO stage its extracted routes missed setup by 7.8 ps at the table's
+  clock gate enables (17.6 ps in r43).
+- Its views keep the top module name ``txc_top``, so a chip uses either the
+  block or the derivative, not both under one name.
 
 Release 1.1
 -----------

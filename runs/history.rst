@@ -12,8 +12,9 @@ r12.
 Sign-off runs
 -------------
 
-Each run of ``make signoff`` that reached the sign-off command left fewer
-items open than the one before. Each has a record of its own beside the run
+Up to r38, each run of ``make signoff`` that reached the sign-off command
+left fewer items open than the one before; r47 closed the derivative's two
+open items of r43 and met two others. Each has a record of its own beside the run
 table (``index.rst``).
 
 .. list-table::
@@ -80,6 +81,14 @@ table (``index.rst``).
        timing, routing and physical check passed, crossings (a scan lockup
        latch on a synchronizer's first stage) and record open, every own
        check passed.
+   * - r47
+     - ``17035c5``
+     - the release run of all three levels from a clean clone and an empty
+       build folder: SIGNOFF PASS for txc and txc_eco1, with final DEFs
+       identical to r40's and r48's; txc_compact with crossings and record
+       closed, and electrical (14 SE pins up to 9 ps over the slew limit at
+       FF) and clocks (one clock edge of 62.7 ps at TT) open; every own
+       check passed on all three databases.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

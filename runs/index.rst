@@ -255,14 +255,59 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r51 (CI)
+     - 012962c
+     - CI with the derivative's placement beside the block's steps: 7 passed, 0 failed
+     - as r47
+     - 0
+     - not reported
+     - not run
+     - not run
+     - not kept
+   * - r50
+     - 012962c (clone, copy of r47's derivative build folder)
+     - the derivative's ECO stage with the slew margin and the macro clock split, on r47's routed database, by hand; detailed routing running when this table was written
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not reached
+   * - r49 (CI)
+     - 17035c5
+     - CI with the derivative's placement beside the block's steps: 7 passed, 0 failed
+     - as r47
+     - 0
+     - not reported
+     - not run
+     - not run
+     - not kept
+   * - r48 (``r40_reference.rst``)
+     - b276b36 (r40's clone and build folder)
+     - release 1.1 ECO on r40's 1.0 database, the reference ECO DEF
+     - not reported
+     - 0
+     - not reported
+     - not run
+     - 0 router violations
+     - not reported
+   * - r47 (``r47_release12.rst``)
+     - 17035c5 (clean clone, empty build folder)
+     - make signoff of all three levels: SIGNOFF PASS on txc and txc_eco1, SIGNOFF FAIL on txc_compact (clocks, electrical), every own check passed on all three
+     - txc +18.8, txc_compact +3.0 (SS, extracted)
+     - 0
+     - txc +6.0, txc_compact +2.6 at FF
+     - 0
+     - 0 router violations after each detailed route
+     - 10,375.6 (txc), 10,342.5 (txc_compact)
    * - r45
      - 7bad681 (clone, own build folder)
-     - compact derivative with the corrected stitching: detailed routing done, ECO stage running when last read
+     - compact derivative with the corrected stitching: detailed routing done; the ECO stage was stopped in its routing; the sign-off crossings check on its routed database passed 12 of 12 items
      - +4.6 at global route
      - 0
      - +4.4 at global route
      - 0
-     - not reached
+     - 0 router violations
      - 10,337 at global route
    * - r44
      - 72c6ca4 (main checkout)
@@ -450,6 +495,33 @@ synchronizer's first stage, global routing met timing (+4.6 ps setup, +4.4
 ps hold), and the block's placed DEF with the same change is identical to
 r40's. r45 was in its ECO stage when this table was written. Since r44 only
 the ECO stage's shift repair step takes the routing lock.
+
+r47 (``r47_release12.rst``) is the release run ``make signoff`` of
+commit ``17035c5`` from a clean clone with an empty build folder, which
+built the block, the 1.1 ECO and the compact derivative. r48 built the 1.1
+ECO on r40's database in r40's clone of ``b276b36``, as the reference ECO
+DEF (``r40_reference.rst``). r49 is the CI run of commit ``17035c5`` from a
+clean clone with an empty HOME (``bash .ci/run``): 7 passed, 0 failed, in
+21 minutes 6 seconds beside r47, the derivative's placement
+(``compact-ci``, 19 minutes 49 seconds) included. Before r47, the sign-off
+command's crossings check (``--only crossings``) ran on r45's routed
+database, with the level's configuration pointed at that database, and
+passed all 12 items.
+
+r50 tries the two ECO changes that r47's derivative misses called for
+(commits ``101337d`` and ``012962c``) on a copy of r47's derivative build
+folder, in a clone of ``012962c``. Since the changes sit in the derivative's
+level file, which every stage of that level reads, make would build the
+derivative again from its floorplan; r50 instead runs the ECO stage's
+repair, routing and report steps, the final stage, the GDS and the sign-off
+command by hand with the commands of the make rules. Its repair step found
+9 slew misses by the placement estimate and added 8 buffers on 8 nets, and
+took FIFO 2's read clock pin off its leaf onto a buffer of its own, after
+which no clock driver needed upsizing. Its detailed routing started after r47's
+last one and was running when this table was written. r51 is the CI run of
+commit ``012962c`` from a clean clone with an empty HOME (``bash
+.ci/run``): 7 passed, 0 failed, in 18 minutes 54 seconds beside r47 and
+r50, the derivative's placement (``compact-ci``, 17 minutes 44 seconds) included.
 
 r46 is the CI run of commit ``b170efa`` from a clean clone with an empty
 HOME (``bash .ci/run``): 7 passed, 0 failed, in 18 minutes 57 seconds

@@ -15,6 +15,22 @@ txc,setup_slack_ns,0.016597
 txc,synth_cells,60880
 txc,timed_endpoints,55402
 txc,wire_length_um,469073
+txc_compact,bench_cycles,10627
+txc_compact,bench_half_share_records_per_kcycle,980
+txc_compact,bench_records_per_kcycle,1000
+txc_compact,cell_area_um2,10342.5
+txc_compact,core_area_um2,20747.5
+txc_compact,die_area_um2,22015.9
+txc_compact,excepted_endpoints,514
+txc_compact,exceptions,19
+txc_compact,hold_slack_ns,0.002637
+txc_compact,max_delays_ns,1
+txc_compact,period_ns,1
+txc_compact,power_mw,79.531
+txc_compact,setup_slack_ns,0.002992
+txc_compact,synth_cells,61027
+txc_compact,timed_endpoints,55150
+txc_compact,wire_length_um,465467
 txc_eco1,bench_cycles,10627
 txc_eco1,bench_half_share_records_per_kcycle,980
 txc_eco1,bench_records_per_kcycle,1000

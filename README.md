@@ -15,38 +15,44 @@ A compact derivative, `txc_compact` (release 1.2), implements release 1.1 in
 a die of 162.108 x 135.810 um (22,015.9 um2) for the analyzer's second
 floorplan, with the same flow scripts.
 
-![Release 1.2, the compact derivative txc_compact, final layout of run r43](runs/r43_layout.png)
+![Release 1.2, the compact derivative txc_compact, final layout of run r47](runs/r47_layout.png)
 
 ## Status
 
 | release | level | state | run, commit |
 |---|---|---|---|
-| 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 |
-| 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`) |
-| 1.2 | `txc_compact`, 1.1 in the smaller outline | **not signed off**: `SIGNOFF FAIL txc_compact: 27 passed; failed: crossings, record`, every own check passed | r43, `66f2945` (`runs/r43_compact.rst`), in the main checkout |
+| 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47 |
+| 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
+| 1.2 | `txc_compact`, 1.1 in the smaller outline | **not signed off**: `SIGNOFF FAIL txc_compact: 26 passed; failed: clocks, electrical`, every own check passed | r47, `17035c5` (`runs/r47_release12.rst`), the release run of all three levels |
 
-The flow scripts are shared by the levels since commit `72c6ca4`, and with
-them the block's final DEF is byte-identical to that of r40, a rebuild of
-the commit before (r44, `runs/index.rst`). The open items are listed in `tb/pending`, the list that the lock gives
-(its first row, key `*`, describes the list). Release 1.2's crossings
-failure is a scan lockup latch on a synchronizer's first stage, which the
-stitching now avoids (commit `7bad681`, not yet through sign-off), and its
-record failure goes once `make signoff SIGNOFF_FLAGS=--record` writes its
-rows. The weaknesses of every release, and the limits that matter at chip
-level, are listed in the release notes (`doc/release_notes.rst`). How to
-connect and time the block is in the integration guide
-(`doc/integration.rst`), and the history of the runs in `runs/history.rst`.
+The flow scripts are shared by the levels since commit `72c6ca4`. r47 is
+one `make signoff` of commit `17035c5` from a clean clone with an empty
+build folder; its final DEFs of the block and of the 1.1 ECO are
+byte-identical to those of r40 and r48, rebuilds of r38's scripts
+(`runs/r40_reference.rst`). The open items are listed in `tb/pending`, the
+list that the lock gives (its first row, key `*`, describes the list).
+Release 1.2 misses two sign-off items: 14 SE pins are up to 9 ps over the
+0.32 ns slew limit at FF, on a scan_enable net that the ECO stage buffered
+by its placement estimate (commit `101337d` gives that repair a slew
+margin, not yet run through routing), and one clock pin has a 62.7 ps edge
+at TT against the 60 ps bar, on a leaf that ends at a FIFO macro's clock
+pin (commit `012962c` gives such a pin a buffer of its own, not yet run
+through routing either). The weaknesses of every
+release, and the limits that matter at chip level, are listed in the
+release notes (`doc/release_notes.rst`). How to connect and time the block
+is in the integration guide (`doc/integration.rst`), and the history of the
+runs in `runs/history.rst`.
 
-| target | limit | txc, 1.0 (r32) | txc_compact, 1.2 (r43) |
+| target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r47) |
 |---|---|---|---|
-| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +6.8 / +7.3 / +5.3 ps |
-| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +41.2 / +21.7 / +2.7 ps |
-| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +432.0 / +41.2 ps |
-| slew, capacitance, fanout | within the library's limits | met (sign-off) | met (sign-off) |
-| clock edges | at most 60 ps at TT | 47.9 ps | 51.8 ps |
-| hold buffers | at most 8% of cell area | 4.63% | 4.79% |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 317.4 ps at SS |
-| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 58.3 ps (tap_b_clk, SS) |
+| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +3.0 / +6.3 / +4.9 ps |
+| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +40.1 / +20.9 / +2.6 ps |
+| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +425.0 / +40.1 ps |
+| slew, capacitance, fanout | within the library's limits | met (sign-off) | **missed**: 14 SE pins up to 0.329 ns at FF (limit 0.32 ns) |
+| clock edges | at most 60 ps at TT | 47.9 ps | **missed**: 62.7 ps at one pin |
+| hold buffers | at most 8% of cell area | 4.63% | 4.78% |
+| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 315.0 ps at SS |
+| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 60.0 ps (tap_b_clk, SS) |
 | starting utilization, aspect | 53%, 1.2:1 (block); die at most 22,050 um2 at 1.2:1 (derivative) | 53.32%, 1.199:1 | 62.51%, 1.200:1, die 22,015.9 um2 |
 | SLVT share | at most 32% of cells | 2.42% | 2.17% |
 | routing layers | M1 to M7, M8 and M9 power only | met | met |
