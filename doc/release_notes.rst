@@ -56,7 +56,12 @@ their final DEFs are identical to those of r38.
   buffer of its own; it has not yet been taken through detailed routing and
   sign-off either.
 
-Both stand in ``tb/pending``, the list of open items.
+Both stand in ``tb/pending``, the list of open items. Run r50 took r47's
+routed derivative through the ECO stage with both changes, by hand, and
+the sign-off command then passed electrical and clocks (worst SE slew
+0.3002 ns at FF, worst clock edge 52.2 ps at TT) and every other check but
+record, which lacked the derivative's committed rows in that clone
+(``runs/index.rst``). A release run of one commit has yet to show it.
 
 .. list-table:: The block against the derivative (run r47, commit ``17035c5``)
    :header-rows: 1

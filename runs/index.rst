@@ -266,13 +266,13 @@ are placed standard cells with scan, taps and buffers.
      - not kept
    * - r50
      - 012962c (clone, copy of r47's derivative build folder)
-     - the derivative's ECO stage with the slew margin and the macro clock split, on r47's routed database, by hand; detailed routing running when this table was written
-     - not reached
-     - not reached
-     - not reached
-     - not run
-     - not reached
-     - not reached
+     - the derivative's ECO stage with the slew margin and the macro clock split, on r47's routed database, by hand, then final database, GDS and sign-off command: every check passed but record (no committed row in its clone)
+     - +5.0 (SS, extracted; +5.3 at sign-off)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 router violations
+     - 10,344.7
    * - r49 (CI)
      - 17035c5
      - CI with the derivative's placement beside the block's steps: 7 passed, 0 failed
@@ -517,8 +517,18 @@ repair, routing and report steps, the final stage, the GDS and the sign-off
 command by hand with the commands of the make rules. Its repair step found
 9 slew misses by the placement estimate and added 8 buffers on 8 nets, and
 took FIFO 2's read clock pin off its leaf onto a buffer of its own, after
-which no clock driver needed upsizing. Its detailed routing started after r47's
-last one and was running when this table was written. r51 is the CI run of
+which no clock driver needed upsizing. Its detailed routing started after
+r47's last one and took 2,692 s to 0 violations; after the stage func setup
+was +5.0 ps and hold +5.1 ps with no slew, capacitance or fanout miss. The
+sign-off command (``signoff run signoff/txc_compact.toml -j 8`` in the
+clone, output outside the build folder) then read ``SIGNOFF FAIL
+txc_compact: 28 passed; failed: record``: electrical passed (worst SE slew
+0.3002 ns at FF) and clocks passed (worst edge 52.2 ps at TT), with func
+setup +5.3 / +6.4 / +5.0 ps and hold +42.0 / +22.1 / +5.1 ps at SS / TT /
+FF. record failed only because the clone's ``runs/signoff.csv`` had no
+derivative rows yet. r50 ran no own check and no views, and it is not a
+release run: the derivative stays not signed off until ``make signoff``
+of one commit shows it. r51 is the CI run of
 commit ``012962c`` from a clean clone with an empty HOME (``bash
 .ci/run``): 7 passed, 0 failed, in 18 minutes 54 seconds beside r47 and
 r50, the derivative's placement (``compact-ci``, 17 minutes 44 seconds) included.

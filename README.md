@@ -36,8 +36,9 @@ Release 1.2 misses two sign-off items: 14 SE pins are up to 9 ps over the
 by its placement estimate (commit `101337d` gives that repair a slew
 margin, not yet run through routing), and one clock pin has a 62.7 ps edge
 at TT against the 60 ps bar, on a leaf that ends at a FIFO macro's clock
-pin (commit `012962c` gives such a pin a buffer of its own, not yet run
-through routing either). The weaknesses of every
+pin (commit `012962c` gives such a pin a buffer of its own). Run r50 took
+r47's routed derivative through the ECO stage with both changes, by hand,
+and sign-off then passed both items; a release run has yet to show it. The weaknesses of every
 release, and the limits that matter at chip level, are listed in the
 release notes (`doc/release_notes.rst`). How to connect and time the block
 is in the integration guide (`doc/integration.rst`), and the history of the
