@@ -261,3 +261,7 @@ Its hand-off report equals ``r38_handoff_txc_eco1.rpt`` apart from the
 generator line, and is not committed again. The release bars
 (``signoff run --release``) were not run on r47's build.
 
+
+Run r50 (``index.rst``) later took this routed derivative through the ECO
+stage with both changes, by hand, and the sign-off command then passed
+electrical and clocks.
