@@ -102,6 +102,23 @@ proc upsize_slow_clock_drivers {corner limit margin} {
   return [list $upsized $largest]
 }
 
+# Put a clock sink pin on a buffer of its own, driven from a given net
+# The buffer, named NAME, drives the new net NAME_net, which holds the sink pin alone. It is
+# placed with its lower left corner at (X, Y) in database units, for legalization to finish.
+proc buffer_clock_sink {master name input_net iterm x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set sink_net [odb::dbNet_create $block "${name}_net"]
+  $sink_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  $iterm disconnect
+  $iterm connect $sink_net
+  [$buffer findITerm Y] connect $sink_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Give each far register of a slow clock net a buffer of its own
 # The tree builder's clusters can hold a register far from the rest: on r14, one tap-tree leaf
 # drove 18 registers within 15 um of its buffer and one 67 um away, whose edge was 64.8 ps
@@ -135,15 +152,8 @@ proc isolate_far_clock_sinks {corner bar distance} {
     foreach entry $far {
       lassign $entry iterm x y length
       set name "clkfar_${isolated}"
-      set buffer [odb::dbInst_create $block $master $name]
-      set sink_net [odb::dbNet_create $block "${name}_net"]
-      $sink_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      $iterm disconnect
-      $iterm connect $sink_net
-      [$buffer findITerm Y] connect $sink_net
-      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
+      buffer_clock_sink $master $name $net $iterm [expr {$x - [$master getWidth] / 2}] \
+        [expr {$y - [$master getHeight] / 2}]
       puts [format "clock sink %s/%s on %s, %.1f um from its driver, now on %s (net edge %.1f ps at %s)" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $length $name $slew $corner]
       incr isolated
@@ -165,7 +175,6 @@ set macro_clock_buffer BUFx8_ASAP7_75t_SL
 # the tree. The leaf's wires are taken off, so that it is routed again without the macro.
 # Only nets driven by a buffer are split. Returns the number of macro pins so moved.
 proc split_macro_clock_pins {corner bar} {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::macro_clock_buffer]
   set moved 0
   dict for {net slew} [slow_clock_nets [clock_sink_pins 0] $corner $bar] {
@@ -190,15 +199,7 @@ proc split_macro_clock_pins {corner bar} {
         set buffer_x [expr {$x - [$master getWidth]}]
       }
       set name "clkmacro_${moved}"
-      set buffer [odb::dbInst_create $block $master $name]
-      set macro_net [odb::dbNet_create $block "${name}_net"]
-      $macro_net setSigType CLOCK
-      [$buffer findITerm A] connect [$input getNet]
-      $iterm disconnect
-      $iterm connect $macro_net
-      [$buffer findITerm Y] connect $macro_net
-      $buffer setLocation $buffer_x [expr {$y - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
+      buffer_clock_sink $master $name [$input getNet] $iterm $buffer_x [expr {$y - [$master getHeight] / 2}]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
