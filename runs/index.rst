@@ -255,6 +255,24 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r53 (CI)
+     - 5c2d7e0
+     - CI with the derivative's placement beside r52's first steps: 7 passed, 0 failed
+     - not reported
+     - 0
+     - not reported
+     - not run
+     - not run
+     - not kept
+   * - r52 (``r52_release12.rst``)
+     - 5c2d7e0 (clean clone, empty build folder)
+     - make signoff of all three levels on a slower machine; not complete when recorded (see its record)
+     - txc_compact +5.0 after its ECO stage (SS, extracted)
+     - 0
+     - txc_compact +5.1 at FF
+     - 0
+     - 0 router violations after each detailed route so far
+     - 10,344.7 (txc_compact)
    * - r51 (CI)
      - 012962c
      - CI with the derivative's placement beside the block's steps: 7 passed, 0 failed
