@@ -35,35 +35,37 @@ the block's flow scripts with the figures of ``flow/levels/txc_compact.tcl``
 ``txc_top``, so a chip uses either the block or the derivative, not both
 under one name. The block and its 1.1 ECO are unchanged.
 
-Release 1.2 is **not signed off**. Its figures come from run r47
-(``runs/r47_release12.rst``), the release run ``make signoff`` of commit
-``17035c5`` from a clean clone with an empty build folder, which built all
-three levels. Sign-off of the derivative read ``SIGNOFF FAIL txc_compact:
-26 passed; failed: clocks, electrical``, and every own check passed on its
-database. In the same run the block and the 1.1 ECO read SIGNOFF PASS, and
-their final DEFs are identical to those of r38.
+Release 1.2's level reads SIGNOFF PASS, but the release is **not yet
+closed by one run of one commit**. Its figures come from run r52
+(``runs/r52_release12.rst``), ``make signoff`` of commit ``5c2d7e0`` from a
+clean clone with an empty build folder, which built all three levels. Sign-off
+of the derivative read ``SIGNOFF PASS txc_compact: 28 passed``, and every
+own check passed on its database. In the same run the block's final DEF came
+out byte-identical to those of r40 and r47, but the block's and the 1.1
+ECO's sign-off verdicts were not reached before the run was recorded: on the
+machine of r52 detailed routing is about 1.75 times slower than on r47's,
+and the five routes of a release run, which take turns since each needs 21
+to 25 GB, add up to about 5.5 hours. The last complete release run, r47 of
+commit ``17035c5`` (``runs/r47_release12.rst``), gave SIGNOFF PASS for the
+block and the 1.1 ECO and SIGNOFF FAIL for the derivative on two items,
+which the ECO stage's two changes since then close:
 
-- electrical: 14 SE pins of clock gates were up to 9 ps over the 0.32 ns
-  slew limit at FF (0.329 ns), 13 of them on one scan_enable net that the
-  ECO stage's electrical repair had buffered by its placement estimate.
-  Commit ``101337d`` gives the derivative's repair the 20% slew margin of
-  the global-route stage; it has not yet been taken through detailed
-  routing and sign-off.
-- clocks: one register clock pin had a 62.7 ps edge at TT, over the 60 ps
-  bar, on a leaf that ends at a FIFO macro's 25 fF read clock pin and whose
-  driver the ECO stage had upsized to the largest buffer. Commit ``012962c``
-  lets the derivative's ECO stage take such a macro pin off its leaf onto a
-  buffer of its own; it has not yet been taken through detailed routing and
-  sign-off either.
+- electrical: in r47, 14 SE pins of clock gates were up to 9 ps over the
+  0.32 ns slew limit at FF (0.329 ns), 13 of them on one scan_enable net
+  that the ECO stage's electrical repair had buffered by its placement
+  estimate. Commit ``101337d`` gives the derivative's repair the 20% slew
+  margin of the global-route stage. In r52 the worst SE slew is 0.3002 ns
+  at FF.
+- clocks: in r47, one register clock pin had a 62.7 ps edge at TT, over the
+  60 ps bar, on a leaf that ends at a FIFO macro's 25 fF read clock pin and
+  whose driver the ECO stage had upsized to the largest buffer. Commit
+  ``012962c`` lets the derivative's ECO stage take such a macro pin off its
+  leaf onto a buffer of its own. In r52 the worst clock edge is 52.2 ps at
+  TT.
 
-Both stand in ``tb/pending``, the list of open items. Run r50 took r47's
-routed derivative through the ECO stage with both changes, by hand, and
-the sign-off command then passed electrical and clocks (worst SE slew
-0.3002 ns at FF, worst clock edge 52.2 ps at TT) and every other check but
-record, which lacked the derivative's committed rows in that clone
-(``runs/index.rst``). A release run of one commit has yet to show it.
+``tb/pending``, the list of open items, holds no row.
 
-.. list-table:: The block against the derivative (run r47, commit ``17035c5``)
+.. list-table:: The block (run r47, commit ``17035c5``) against the derivative (run r52, commit ``5c2d7e0``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -72,7 +74,7 @@ record, which lacked the derivative's committed rows in that clone
      - txc_compact, release 1.2
    * - sign-off
      - SIGNOFF PASS, 28 passed
-     - SIGNOFF FAIL: clocks, electrical; 26 passed
+     - SIGNOFF PASS, 28 passed
    * - die
      - 174.960 x 146.610 um, 25,650.9 um2
      - 162.108 x 135.810 um, 22,015.9 um2
@@ -84,34 +86,34 @@ record, which lacked the derivative's committed rows in that clone
      - 62.51%
    * - standard cells in the final database, share of the rows
      - 10,375.6 um2, 60.8%
-     - 10,342.5 um2, 76.4%
+     - 10,344.7 um2, 76.4%
    * - func setup at SS / TT / FF
      - +18.8 / +21.7 / +16.6 ps
-     - +3.0 / +6.3 / +4.9 ps
+     - +5.3 / +6.4 / +5.0 ps
    * - func hold at SS / TT / FF
      - +40.6 / +21.2 / +6.0 ps
-     - +40.1 / +20.9 / +2.6 ps
+     - +42.0 / +22.1 / +5.1 ps
    * - worst slew at an SE pin, at FF (limit 0.32 ns)
      - 0.282 ns
-     - 0.329 ns (14 pins over)
+     - 0.300 ns
    * - worst clock edge at TT (limit 60 ps)
      - 47.9 ps
-     - 62.7 ps (1 pin over)
+     - 52.2 ps
    * - hold buffers
      - 4.63% (4,703 cells)
      - 4.78% (4,846 cells)
    * - core_clk insertion at SS, skew at SS / TT / FF
      - 315.0 ps; 54.3 / 50.0 / 48.7 ps
-     - 315.0 ps; 53.3 / 47.3 / 44.7 ps
+     - 315.3 ps; 53.6 / 47.7 / 45.1 ps
    * - worst skew of the other trees at SS
      - 45.0 ps (tap_b_clk)
-     - 60.0 ps (tap_b_clk)
+     - 59.8 ps (tap_b_clk)
    * - static drop VDD / VSS
      - 1.23% / 1.09%
      - 1.23% / 1.09%
    * - power at TT, workload
      - 80.0 mW
-     - 79.5 mW
+     - 79.6 mW
    * - SLVT share
      - 2.42%
      - 2.17%
@@ -121,14 +123,15 @@ memories' typical-only views and are estimates, as for the block.
 
 Known weaknesses of release 1.2:
 
-- It is not signed off: the electrical and clocks checks of r47 are open
-  (above). The electrical fix is reasoned from the global-route stage and
-  seen to add buffers on r47's routed database, but not yet seen at
-  sign-off, and so is the clock leaf fix.
-- The derivative has less timing margin than the block: +3.0 ps of setup
-  at SS and +2.6 ps of hold at FF, against +16.6 and +6.0 ps. Before the
+- The release is not closed by one run of one commit: r52 gave the
+  derivative's SIGNOFF PASS and the block's reference DEF, but not the
+  block's and the 1.1 ECO's verdicts (above). On r52's machine one
+  ``make signoff`` of all three levels takes about 8.5 hours.
+- The derivative has less timing margin than the block: +5.0 ps of setup
+  at FF and +5.1 ps of hold at FF, against +16.6 and +6.0 ps. Before the
   ECO stage its extracted routes missed setup by 7.8 ps at the table's
-  clock gate enables (17.6 ps in r43).
+  clock gate enables (17.6 ps in r43). Its worst SE slew at FF, 0.300 ns,
+  is 20 ps inside the 0.32 ns limit.
 - Its views keep the top module name ``txc_top``, so a chip uses either the
   block or the derivative, not both under one name.
 

@@ -89,6 +89,14 @@ table (``index.rst``).
        closed, and electrical (14 SE pins up to 9 ps over the slew limit at
        FF) and clocks (one clock edge of 62.7 ps at TT) open; every own
        check passed on all three databases.
+   * - r52
+     - ``5c2d7e0``
+     - the release run of all three levels from a clean clone and an empty
+       build folder, on a machine with about 1.75 times slower detailed
+       routing, not complete when recorded: SIGNOFF PASS for txc_compact
+       (28 passed, electrical and clocks closed) with every own check
+       passed, and the block's final DEF identical to r40's; the block's
+       and the 1.1 ECO's verdicts not reached.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

@@ -15,9 +15,11 @@ slower than the one of r47: the derivative's first detailed route took
 takes a lock (``build/route.lock``), since each route needs 21 to 25 GB of
 the machine's 47 GB, so the five routes of a release run (the block, the
 derivative, the ECO stage of each, and the 1.1 ECO) run one after another.
-On this machine they add up to about 5.5 hours, and the whole run to about
-8.5 hours, longer than the run could be kept going. The figures below are
-what the run had reached when it was last read; see the status section.
+On this machine they add up to about 5.5 hours (the derivative's ECO
+stage alone routed for 5,788 s, the block's for 4,143 s), and the whole
+run to about 8.5 hours, longer than the run could be kept going. The
+figures below are what the run had reached when it was last read; see the
+status section.
 
 Stage times
 -----------
@@ -49,8 +51,20 @@ Each time is when the stage's database or report was written (UTC).
      - 00:08 (waited from 21:39 to 23:10 while the derivative routed)
      - 23:10 (5,430 s of routing after 10 minutes of pin access)
    * - ECO stage
-     - its repair ended at 00:19, and its routing started when the derivative's ended, at about 01:45
+     - 03:07 (its repair ended at 00:19; its routing waited until the derivative's ended, then took 4,143 s)
      - 02:00 (its routing waited from 23:24 to 00:08, then took 5,788 s)
+   * - final database and GDS
+     - 03:10
+     - 01:57
+   * - sign-off verdict
+     - started at 03:10
+     - 02:51
+   * - views, own checks and hand-off report
+     - not reached when recorded
+     - 03:19
+   * - 1.1 ECO stage, its sign-off and checks
+     - not started when recorded
+     -
 
 Release 1.2, txc_compact
 ------------------------
@@ -71,19 +85,111 @@ macro clock split::
 The stage's figures before its repair equal r47's, and after it r50's,
 which ran the same steps by hand on r47's routed database.
 
+The sign-off command (final database and GDS written at 01:56, verdict at
+02:51)::
+
+  PASS  electrical   13 of 13 items passed, 292 s
+  PASS  slack        39 of 39 items passed, 302 s
+  PASS  crossings    12 of 12 items passed, 202 s
+  PASS  clocks       19 of 19 items passed, 2932 s
+  figures: ... synth_cells=61027 die_area_um2=22016 core_area_um2=20748 cell_area_um2=10345 wire_length_um=4.6533e+05 power_mw=79.559 period_ns=1 setup_slack_ns=0.005048 hold_slack_ns=0.00512 timed_endpoints=55150 exceptions=19 excepted_endpoints=514 max_delays_ns=1
+  SIGNOFF PASS txc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every one of the 28 checks passed, among them lock, placement, size, grid,
+structure, design, parasitics, corners, macros, LVS, equivalence, coverage,
+routing, bench, rtl, power, gate-level simulation, DRC, IR, mutants,
+constrained, sdc and goals. The two items that failed in r47 passed:
+
+- electrical: worst slew 0.3002 ns at FF (limit 0.32 ns), at
+  ``u_front.g_port[0].u_prefetch.g_slot[0].u_slot_gate.u_icg_copy1/SE``;
+  0.2901 ns at SS and 0.2909 ns at TT. No pin is over in func or shift.
+- clocks: worst clock edge 52.185 ps at TT (limit 60 ps), at
+  ``u_front.g_port[5].u_read.u_write_pointer_sync.data_in[4]``, 0 of 12,852
+  pins over.
+
+.. list-table:: Sign-off figures of txc_compact
+   :header-rows: 1
+
+   * - figure
+     - r52
+     - r47
+   * - func setup at SS / TT / FF
+     - +5.3 / +6.4 / +5.0 ps
+     - +3.0 / +6.3 / +4.9 ps
+   * - func hold at SS / TT / FF
+     - +42.0 / +22.1 / +5.1 ps
+     - +40.1 / +20.9 / +2.6 ps
+   * - shift setup at SS / TT / FF
+     - +423.9 / +527.6 / +586.2 ps
+     - +425.0 / +528.2 / +584.8 ps
+   * - worst SE slew at FF (limit 0.32 ns)
+     - 0.3002 ns
+     - 0.329 ns (14 pins over)
+   * - worst clock edge at TT (limit 60 ps)
+     - 52.2 ps
+     - 62.7 ps (1 pin over)
+   * - static drop
+     - 1.23%
+     - 1.23%
+   * - power at TT (workload)
+     - 79.6 mW
+     - 79.5 mW
+   * - wire length
+     - 465,330 um
+     - 465,467 um
+   * - standard-cell area
+     - 10,344.7 um2
+     - 10,342.5 um2
+
+The final DEF's SHA-256 is
+``a854f96c1b58b7cd8c750e05b9fd64c80b5404f3b07f92e4bfca994fbc1a73ea``.
+
+Own checks on the derivative's database, each PASS::
+
+  PASS floorplan: 72 passed, 0 failed
+  PASS scan_shift: 8 of 8 chains shift 12825 flops (flops 1604/1603/1603/1603/1603/1603/1603/1603, 3 lockup latches)
+  PASS four_state: 11 control outputs known after reset in 127 core cycles with the resets low from time zero and 127 core cycles with the resets falling at 25.05 ns, ID read 54584302
+  PASS utilization: 62.51%, aspect 1.200, core 157.79 x 131.49 um
+  PASS hold_buffer_area: 4.78%, 4846 cells, 494.6 of 10344.7 um2
+  PASS slvt_share: 2.17%, 1471 SLVT of 67868 standard cells
+  PASS clock_trees: core_clk insertion 315.3 ps at SS, worst skew 59.8 ps on tap_b_clk at SS
+  PASS latency: 6 cycles from the merge output register to the north port, 7 behind another table operation
+  PASS views: 1283 of 1283 ports as pins, 0 without a layout pin, worst arc +0.001 ps (output hreadyout fall at SS), 0 misses
+
+The ``--record`` option wrote the derivative's rows of
+``runs/signoff.csv`` anew (setup, hold, power, wire length and cell area
+changed from r47's); they are committed. The hand-off report is
+``r52_handoff_txc_compact.rpt`` (its clock tree table: core_clk insertion
+315.3 ps and skew 53.6 ps at SS, worst skew 59.8 ps on tap_b_clk at SS),
+and the layout picture ``r52_layout.png``, made after the run by ``$PYTHON_EXE flow/picture.py
+build/txc_compact/8_final.def runs/r52_layout.png``.
+
+Timing on paths through the memories, the power and the static drop rest on
+the memories' typical-only views and are estimates.
+
 Release 1.0, txc
 ----------------
 
 The block's ECO stage on its routed database read as in r47 before its
 repair (func setup +16.1 ps, hold +5.8 ps, 18 slew, capacitance and fanout
-violations) and made the same repair (1 cell added, 1 resized).
+violations), made the same repair (1 cell added, 1 resized), routed again
+to 0 violations in 4,143 s, and ended with r47's figures: func setup
++16.6 ps and hold +6.0 ps, no slew, capacitance or fanout violation. Its
+final DEF, written at 03:09, is byte-identical to those of r40 and r47
+(SHA-256 ``171ca532020f1dced0de6febaf4729cfcf4601f22575da1bcff74a11742cff96``),
+so the level-file variables added since r47 (``eco_slew_margin`` and
+``eco_split_macro_clocks``, both 0 for the block) left the block's layout
+unchanged.
 
 Status
 ------
 
-At 02:32 UTC the derivative's sign-off command had passed 20 checks and
-failed none; among them electrical (13 of 13 items) and the timing,
-crossings, routing, DRC, LVS, grid, IR, power, equivalence, bench, coverage
-and gate-level checks. Its clocks and mutants checks were still running.
-The block's ECO stage was routing, and the 1.1 ECO had not started. This
-record is brought up to date as the run goes on.
+When this record was written (03:20 UTC), the derivative had its verdict,
+its views, every own check and its hand-off report; the block's sign-off
+command had started at 03:10; the 1.1 ECO had not started. At the
+measured pace the block's sign-off, views and own checks, then the 1.1 ECO
+stage, its sign-off, fault run and own checks, would end at about
+05:15, after the run could be kept going. r52 therefore does not show the
+release as a whole: the derivative reads SIGNOFF PASS from a clean build of
+``5c2d7e0``, and the block's final DEF equals the reference, but neither the
+block's nor the 1.1 ECO's sign-off verdict of this run is recorded here.

@@ -18,19 +18,19 @@ txc,wire_length_um,469073
 txc_compact,bench_cycles,10627
 txc_compact,bench_half_share_records_per_kcycle,980
 txc_compact,bench_records_per_kcycle,1000
-txc_compact,cell_area_um2,10342.5
+txc_compact,cell_area_um2,10344.7
 txc_compact,core_area_um2,20747.5
 txc_compact,die_area_um2,22015.9
 txc_compact,excepted_endpoints,514
 txc_compact,exceptions,19
-txc_compact,hold_slack_ns,0.002637
+txc_compact,hold_slack_ns,0.00512
 txc_compact,max_delays_ns,1
 txc_compact,period_ns,1
-txc_compact,power_mw,79.531
-txc_compact,setup_slack_ns,0.002992
+txc_compact,power_mw,79.5593
+txc_compact,setup_slack_ns,0.005048
 txc_compact,synth_cells,61027
 txc_compact,timed_endpoints,55150
-txc_compact,wire_length_um,465467
+txc_compact,wire_length_um,465330
 txc_eco1,bench_cycles,10627
 txc_eco1,bench_half_share_records_per_kcycle,980
 txc_eco1,bench_records_per_kcycle,1000

@@ -15,48 +15,48 @@ A compact derivative, `txc_compact` (release 1.2), implements release 1.1 in
 a die of 162.108 x 135.810 um (22,015.9 um2) for the analyzer's second
 floorplan, with the same flow scripts.
 
-![Release 1.2, the compact derivative txc_compact, final layout of run r47](runs/r47_layout.png)
+![Release 1.2, the compact derivative txc_compact, final layout of run r52](runs/r52_layout.png)
 
 ## Status
 
 | release | level | state | run, commit |
 |---|---|---|---|
-| 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47 |
+| 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
-| 1.2 | `txc_compact`, 1.1 in the smaller outline | **not signed off**: `SIGNOFF FAIL txc_compact: 26 passed; failed: clocks, electrical`, every own check passed | r47, `17035c5` (`runs/r47_release12.rst`), the release run of all three levels |
+| 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit did not reach the block's and the 1.1 ECO's verdicts | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
 
-The flow scripts are shared by the levels since commit `72c6ca4`. r47 is
-one `make signoff` of commit `17035c5` from a clean clone with an empty
-build folder; its final DEFs of the block and of the 1.1 ECO are
-byte-identical to those of r40 and r48, rebuilds of r38's scripts
+The flow scripts are shared by the levels since commit `72c6ca4`. r52 is
+one `make signoff` of commit `5c2d7e0` from a clean clone with an empty
+build folder. In it the derivative read `SIGNOFF PASS txc_compact: 28
+passed`, with the two items that r47 missed now met (worst SE slew 0.3002
+ns at FF against 0.32 ns, worst clock edge 52.2 ps at TT against 60 ps),
+and every own check passed on its database. The block's final DEF in r52
+is byte-identical to those of r40 and r47. The run was made on a machine
+whose detailed routing is about 1.75 times slower than r47's, where the
+five routes of a release run, which take turns because each needs 21 to
+25 GB, add up to about 5.5 hours; the block's and the 1.1 ECO's sign-off
+verdicts of r52 were not reached when it was recorded, so release 1.2 is
+not yet closed by one run of one commit. The last complete release run is
+r47 (commit `17035c5`, `runs/r47_release12.rst`), in which the block and
+the 1.1 ECO read SIGNOFF PASS with the same final DEFs as r40 and r48
 (`runs/r40_reference.rst`). The open items are listed in `tb/pending`, the
-list that the lock gives (its first row, key `*`, describes the list).
-Release 1.2 misses two sign-off items: 14 SE pins are up to 9 ps over the
-0.32 ns slew limit at FF, on a scan_enable net that the ECO stage buffered
-by its placement estimate (commit `101337d` gives that repair a slew
-margin, not yet run through routing), and one clock pin has a 62.7 ps edge
-at TT against the 60 ps bar, on a leaf that ends at a FIFO macro's clock
-pin (commit `012962c` gives such a pin a buffer of its own). Run r50 took
-r47's routed derivative through the ECO stage with both changes, by hand,
-and sign-off then passed both items; a release run has yet to show it.
-`tb/pending` no longer lists the two items, since a row under which
-nothing fails would itself block `SIGNOFF PASS`; the next release run
-judges them. The weaknesses of every
+list that the lock gives (its first row, key `*`, describes the list); it
+holds no row. The weaknesses of every
 release, and the limits that matter at chip level, are listed in the
 release notes (`doc/release_notes.rst`). How to connect and time the block
 is in the integration guide (`doc/integration.rst`), and the history of the
 runs in `runs/history.rst`.
 
-| target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r47) |
+| target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r52) |
 |---|---|---|---|
-| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +3.0 / +6.3 / +4.9 ps |
-| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +40.1 / +20.9 / +2.6 ps |
-| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +425.0 / +40.1 ps |
-| slew, capacitance, fanout | within the library's limits | met (sign-off) | **missed**: 14 SE pins up to 0.329 ns at FF (limit 0.32 ns) |
-| clock edges | at most 60 ps at TT | 47.9 ps | **missed**: 62.7 ps at one pin |
+| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +5.3 / +6.4 / +5.0 ps |
+| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +42.0 / +22.1 / +5.1 ps |
+| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +423.9 / +42.0 ps |
+| slew, capacitance, fanout | within the library's limits | met (sign-off) | met (sign-off; worst SE slew 0.3002 ns at FF) |
+| clock edges | at most 60 ps at TT | 47.9 ps | 52.2 ps |
 | hold buffers | at most 8% of cell area | 4.63% | 4.78% |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 315.0 ps at SS |
-| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 60.0 ps (tap_b_clk, SS) |
+| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 315.3 ps at SS |
+| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 59.8 ps (tap_b_clk, SS) |
 | starting utilization, aspect | 53%, 1.2:1 (block); die at most 22,050 um2 at 1.2:1 (derivative) | 53.32%, 1.199:1 | 62.51%, 1.200:1, die 22,015.9 um2 |
 | SLVT share | at most 32% of cells | 2.42% | 2.17% |
 | routing layers | M1 to M7, M8 and M9 power only | met | met |
@@ -65,7 +65,7 @@ runs in `runs/history.rst`.
 | sustained throughput | at least 980 records per 1,000 cycles | 1000 | 1000 |
 | size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 | 61,027 (the 1.1 RTL) |
 
-Power (80.0 mW and 79.5 mW at TT), IR drop and every timing figure on a path
+Power (80.0 mW and 79.6 mW at TT), IR drop and every timing figure on a path
 through a memory macro are estimates, because the memories have only a
 typical view. The 1.1 ECO's figures are in the release notes.
 
