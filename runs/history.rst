@@ -95,8 +95,9 @@ table (``index.rst``).
        build folder, on a machine with about 1.75 times slower detailed
        routing, not complete when recorded: SIGNOFF PASS for txc_compact
        (28 passed, electrical and clocks closed) with every own check
-       passed, and the block's final DEF identical to r40's; the block's
-       and the 1.1 ECO's verdicts not reached.
+       passed, SIGNOFF PASS for txc (28 passed) with its final DEF
+       identical to r40's; the block's own checks and the 1.1 ECO not
+       reached.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

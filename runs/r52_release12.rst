@@ -12,7 +12,7 @@ The run was made on a machine whose detailed routing is about 1.75 times
 slower than the one of r47: the derivative's first detailed route took
 5,430 s of routing (r47: 3,092 s for the whole step) and the block's 3,118 s
 (r47: 1,802 s), both on the same thread counts as in r47. Detailed routing
-takes a lock (``build/route.lock``), since each route needs 21 to 25 GB of
+takes a lock (``build/route.lock``), since each route needs 21 to 28 GB of
 the machine's 47 GB, so the five routes of a release run (the block, the
 derivative, the ECO stage of each, and the 1.1 ECO) run one after another.
 On this machine they add up to about 5.5 hours (the derivative's ECO
@@ -57,7 +57,7 @@ Each time is when the stage's database or report was written (UTC).
      - 03:10
      - 01:57
    * - sign-off verdict
-     - started at 03:10
+     - 03:57
      - 02:51
    * - views, own checks and hand-off report
      - not reached when recorded
@@ -181,15 +181,24 @@ so the level-file variables added since r47 (``eco_slew_margin`` and
 ``eco_split_macro_clocks``, both 0 for the block) left the block's layout
 unchanged.
 
+The block's sign-off command (started at 03:10, verdict at 03:57)::
+
+  figures: ... synth_cells=60880 ... power_mw=80.016 ... setup_slack_ns=0.016597 hold_slack_ns=0.006029 timed_endpoints=55402 ...
+  SIGNOFF PASS txc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal r47's, and ``--record`` left the block's rows of
+``runs/signoff.csv`` as committed.
+
 Status
 ------
 
-When this record was written (03:20 UTC), the derivative had its verdict,
-its views, every own check and its hand-off report; the block's sign-off
-command had started at 03:10; the 1.1 ECO had not started. At the
-measured pace the block's sign-off, views and own checks, then the 1.1 ECO
-stage, its sign-off, fault run and own checks, would end at about
-05:15, after the run could be kept going. r52 therefore does not show the
-release as a whole: the derivative reads SIGNOFF PASS from a clean build of
-``5c2d7e0``, and the block's final DEF equals the reference, but neither the
-block's nor the 1.1 ECO's sign-off verdict of this run is recorded here.
+When this record was written (04:00 UTC), the derivative had its verdict,
+its views, every own check and its hand-off report, and the block had its
+verdict; the block's views, own checks and hand-off report were running,
+and the 1.1 ECO had not started. At the measured pace the block's own
+checks, then the 1.1 ECO stage, its sign-off, fault run and own checks,
+would end after the run could be kept going. r52 therefore does not show
+the release as a whole: the derivative and the block read SIGNOFF PASS from
+a clean build of ``5c2d7e0``, with every own check of the derivative passed
+and the block's final DEF equal to the reference, but the block's own
+checks and the 1.1 ECO's verdict of this run are not recorded here.
