@@ -192,7 +192,7 @@ Its figures equal r47's, and ``--record`` left the block's rows of
 Status
 ------
 
-When this record was written (04:00 UTC), the derivative had its verdict,
+When this record was written (03:58 UTC), the derivative had its verdict,
 its views, every own check and its hand-off report, and the block had its
 verdict; the block's views, own checks and hand-off report were running,
 and the 1.1 ECO had not started. At the measured pace the block's own
