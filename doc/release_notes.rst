@@ -42,7 +42,7 @@ clean clone with an empty build folder, which built all three levels. Sign-off
 of the derivative read ``SIGNOFF PASS txc_compact: 28 passed``, and every
 own check passed on its database. In the same run the block's final DEF came
 out byte-identical to those of r40 and r47, and the block read SIGNOFF PASS
-with r47's figures, but the block's own checks and the 1.1 ECO were not
+with r47's figures and every own check passed, but the 1.1 ECO was not
 reached before the run was recorded: on the
 machine of r52 detailed routing is about 1.75 times slower than on r47's,
 and the five routes of a release run, which take turns since each needs 21
@@ -126,7 +126,7 @@ Known weaknesses of release 1.2:
 
 - The release is not closed by one run of one commit: r52 gave the
   derivative's and the block's SIGNOFF PASS and the block's reference DEF,
-  but not the block's own checks nor the 1.1 ECO (above). On r52's machine one
+  but not the 1.1 ECO (above). On r52's machine one
   ``make signoff`` of all three levels takes about 8.5 hours.
 - The derivative has less timing margin than the block: +5.0 ps of setup
   at FF and +5.1 ps of hold at FF, against +16.6 and +6.0 ps. Before the

@@ -96,8 +96,8 @@ table (``index.rst``).
        routing, not complete when recorded: SIGNOFF PASS for txc_compact
        (28 passed, electrical and clocks closed) with every own check
        passed, SIGNOFF PASS for txc (28 passed) with its final DEF
-       identical to r40's; the block's own checks and the 1.1 ECO not
-       reached.
+       identical to r40's, every own check passed on both; the 1.1 ECO
+       not reached.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

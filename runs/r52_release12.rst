@@ -60,7 +60,7 @@ Each time is when the stage's database or report was written (UTC).
      - 03:57
      - 02:51
    * - views, own checks and hand-off report
-     - not reached when recorded
+     - 04:14 (own checks; hand-off report running)
      - 03:19
    * - 1.1 ECO stage, its sign-off and checks
      - not started when recorded
@@ -189,16 +189,27 @@ The block's sign-off command (started at 03:10, verdict at 03:57)::
 Its figures equal r47's, and ``--record`` left the block's rows of
 ``runs/signoff.csv`` as committed.
 
+Its own checks, each PASS and each as in r47 (hand-off report still
+running when recorded)::
+
+  PASS floorplan: 72 passed, 0 failed
+  PASS scan_shift: 8 of 8 chains shift 12823 flops (flops 1603/1603/1603/1603/1603/1603/1603/1602, 3 lockup latches)
+  PASS four_state: 11 control outputs known after reset in 127 core cycles with the resets low from time zero and 127 core cycles with the resets falling at 25.05 ns, ID read 54584301
+  PASS utilization: 53.32%, aspect 1.199, core 170.64 x 142.29 um
+  PASS hold_buffer_area: 4.63%, 4703 cells, 480.0 of 10375.6 um2
+  PASS slvt_share: 2.42%, 1647 SLVT of 67993 standard cells
+  PASS clock_trees: core_clk insertion 315.0 ps at SS, worst skew 54.3 ps on core_clk at SS
+  PASS latency: 6 cycles from the merge output register to the north port, 7 behind another table operation
+  PASS views: 1283 of 1283 ports as pins, 0 without a layout pin, worst arc +0.001 ps (output hrdata[0] fall at SS), 0 misses
+
 Status
 ------
 
-When this record was written (03:58 UTC), the derivative had its verdict,
-its views, every own check and its hand-off report, and the block had its
-verdict; the block's views, own checks and hand-off report were running,
-and the 1.1 ECO had not started. At the measured pace the block's own
-checks, then the 1.1 ECO stage, its sign-off, fault run and own checks,
-would end after the run could be kept going. r52 therefore does not show
-the release as a whole: the derivative and the block read SIGNOFF PASS from
-a clean build of ``5c2d7e0``, with every own check of the derivative passed
-and the block's final DEF equal to the reference, but the block's own
-checks and the 1.1 ECO's verdict of this run are not recorded here.
+When this record was last brought up to date (04:16 UTC), the derivative
+and the block had their verdicts and every own check, and the block's
+hand-off report was running; the 1.1 ECO had not started, and its stage,
+sign-off, fault run and own checks would end after the run could be kept
+going. r52 therefore does not show the release as a whole: the derivative
+and the block read SIGNOFF PASS from a clean build of ``5c2d7e0``, with
+every own check passed on both and the block's final DEF equal to the
+reference, but the 1.1 ECO of this run is not recorded.

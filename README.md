@@ -23,7 +23,7 @@ floorplan, with the same flow scripts.
 |---|---|---|---|
 | 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
-| 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` but not the block's own checks nor the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
+| 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` and the block's own checks, but not the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
 
 The flow scripts are shared by the levels since commit `72c6ca4`. r52 is
 one `make signoff` of commit `5c2d7e0` from a clean clone with an empty
@@ -32,11 +32,11 @@ passed`, with the two items that r47 missed now met (worst SE slew 0.3002
 ns at FF against 0.32 ns, worst clock edge 52.2 ps at TT against 60 ps),
 and every own check passed on its database. The block's final DEF in r52
 is byte-identical to those of r40 and r47, and the block read `SIGNOFF
-PASS txc: 28 passed` with r47's figures. The run was made on a machine
+PASS txc: 28 passed` with r47's figures and every own check passed. The run was made on a machine
 whose detailed routing is about 1.75 times slower than r47's, where the
 five routes of a release run, which take turns because each needs 21 to
-28 GB, add up to about 5.5 hours; the block's own checks and the 1.1
-ECO of r52 were not reached when it was recorded, so release 1.2 is
+28 GB, add up to about 5.5 hours; the 1.1 ECO of r52 was not reached
+when it was recorded, so release 1.2 is
 not yet closed by one run of one commit. The last complete release run is
 r47 (commit `17035c5`, `runs/r47_release12.rst`), in which the block and
 the 1.1 ECO read SIGNOFF PASS with the same final DEFs as r40 and r48
