@@ -205,7 +205,7 @@ running when recorded)::
 Status
 ------
 
-When this record was last brought up to date (04:16 UTC), the derivative
+When this record was last brought up to date (04:15 UTC), the derivative
 and the block had their verdicts and every own check, and the block's
 hand-off report was running; the 1.1 ECO had not started, and its stage,
 sign-off, fault run and own checks would end after the run could be kept
