@@ -267,7 +267,7 @@ are placed standard cells with scan, taps and buffers.
    * - r52 (``r52_release12.rst``)
      - 5c2d7e0 (clean clone, empty build folder)
      - make signoff of all three levels on a slower machine, not complete when recorded: SIGNOFF PASS on txc_compact with every own check passed, and on txc with its final DEF as r40's; every own check passed on both; txc_eco1 not reached
-     - txc_compact +5.0 after its ECO stage (SS, extracted; +5.0 at FF at sign-off), txc +16.6
+     - txc_compact +5.0 after its ECO stage (SS, extracted; +5.3 at sign-off), txc +16.6
      - 0
      - txc_compact +5.1, txc +6.0 at FF
      - 0
@@ -555,11 +555,10 @@ r52 (``r52_release12.rst``) is the release run ``make signoff
 THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` of commit ``5c2d7e0``
 from a clean clone with an empty build folder, on a machine whose detailed
 routing is about 1.75 times slower than r47's. The derivative read SIGNOFF
-PASS with 28 checks passed and every own check passed, and the block read
-SIGNOFF PASS with 28 passed and its final DEF identical to r40's; the run
-had not reached the 1.1 ECO when it was recorded; every own check passed
-on both levels. r53 is the CI run of
-commit ``5c2d7e0`` from a clean clone with an empty HOME (``bash
+PASS with 28 checks passed, and the block read SIGNOFF PASS with 28
+passed and its final DEF identical to r40's; every own check passed on
+both levels. The run had not reached the 1.1 ECO when it was recorded.
+r53 is the CI run of commit ``5c2d7e0`` from a clean clone with an empty HOME (``bash
 .ci/run``): 7 passed, 0 failed, in 30 minutes 49 seconds beside r52's
 first steps, the derivative's placement (``compact-ci``, 28 minutes 29
 seconds) included.

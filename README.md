@@ -32,18 +32,17 @@ passed`, with the two items that r47 missed now met (worst SE slew 0.3002
 ns at FF against 0.32 ns, worst clock edge 52.2 ps at TT against 60 ps),
 and every own check passed on its database. The block's final DEF in r52
 is byte-identical to those of r40 and r47, and the block read `SIGNOFF
-PASS txc: 28 passed` with r47's figures and every own check passed. The run was made on a machine
-whose detailed routing is about 1.75 times slower than r47's, where the
-five routes of a release run, which take turns because each needs 21 to
-28 GB, add up to about 5.5 hours; the 1.1 ECO of r52 was not reached
-when it was recorded, so release 1.2 is
-not yet closed by one run of one commit. The last complete release run is
+PASS txc: 28 passed` with r47's figures and every own check passed. The
+run was made on a machine whose detailed routing is about 1.75 times
+slower than r47's, where the five routes of a release run, which take
+turns because each needs 21 to 28 GB, add up to about 5.5 hours; the 1.1
+ECO of r52 was not reached when it was recorded, so release 1.2 is not
+yet closed by one run of one commit. The last complete release run is
 r47 (commit `17035c5`, `runs/r47_release12.rst`), in which the block and
 the 1.1 ECO read SIGNOFF PASS with the same final DEFs as r40 and r48
 (`runs/r40_reference.rst`). The open items are listed in `tb/pending`, the
 list that the lock gives (its first row, key `*`, describes the list); it
-holds no row. The weaknesses of every
-release, and the limits that matter at chip level, are listed in the
+holds no row. The weaknesses of every release, and the limits that matter at chip level, are listed in the
 release notes (`doc/release_notes.rst`). How to connect and time the block
 is in the integration guide (`doc/integration.rst`), and the history of the
 runs in `runs/history.rst`.
