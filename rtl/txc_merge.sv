@@ -20,18 +20,15 @@ module txc_merge #(
 );
 
   localparam int PORTS = txc_pkg::PORTS;
+  localparam logic [31:0] REFERENCE_LAG = 32'h0010_0000;
 
   logic [PORTS-1:0][PORTS-1:0] leaves_first;
+  logic [PORTS-1:0] far;
   logic [PORTS-1:0] win;
-  logic [PORTS-1:0] first_taking_part;
-  logic [PORTS-1:0] select;
   logic [PORTS-1:0] drain;
   logic all_heads;
   logic any_part;
-  logic any_win;
   logic emit;
-  logic load;
-  logic cyclic;
   logic pick_valid;
   logic [PORTS-1:0] pick_port;
   logic [PORTS-1:0][PREFETCH_DEPTH-1:0] pick_slot;
@@ -41,18 +38,30 @@ module txc_merge #(
   txc_pkg::record_t [PORTS*PREFETCH_DEPTH-1:0] picked_terms;
   txc_pkg::record_t picked_record;
   logic [31:0] previous_timestamp;
+  logic [31:0] reference;
   logic emitted_before;
   logic check_order;
   logic signed [31:0] order_difference;
 
-  // Compare every pair of heads at once; one signed difference per pair keeps the order antisymmetric at a distance of exactly 2^31
+  // Order the heads by their distance after a reference 2^20 ns behind the
+  // merged records. A signed difference between heads alone would let fresh
+  // heads more than 2^31 ns ahead shut out an old head after a long stall.
+  // A head at a distance of 2^31 or more is far and leaves after every near one.
+  for (genvar port = 0; port < PORTS; port++) begin : g_far
+    logic [31:0] distance;
+
+    assign distance = head_timestamp[port] - reference;
+    assign far[port] = emitted_before & distance[31];
+  end
+
+  // Compare every pair of heads at once; where both are near or both far, their signed difference is exact
   for (genvar low = 0; low < PORTS; low++) begin : g_row
     assign leaves_first[low][low] = 1'b1;
     for (genvar high = low + 1; high < PORTS; high++) begin : g_pair
       logic signed [31:0] difference;
 
       assign difference = head_timestamp[high] - head_timestamp[low];
-      assign leaves_first[high][low] = difference < 0;
+      assign leaves_first[high][low] = (far[high] == far[low]) ? (difference < 0) : far[low];
       assign leaves_first[low][high] = ~leaves_first[high][low];
     end
   end
@@ -64,28 +73,13 @@ module txc_merge #(
 
   assign all_heads = &(head_valid | ~take_part);
   assign any_part = |take_part;
-  assign any_win = |win;
   assign pick_move = pick_valid & (~merge_valid | merge_ready);
   assign pick_hold = pick_valid & ~pick_move;
   assign emit = all_heads & any_part & ~pick_hold;
 
-  // Break a cyclic head set by popping the lowest taking-part port in the next cycle
-  assign first_taking_part = take_part & ~(take_part - 1'b1);
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      cyclic <= 1'b0;
-    end else begin
-      cyclic <= ~cyclic & all_heads & any_part & ~any_win;
-    end
-  end
-
-  assign select = cyclic ? first_taking_part : win;
-  assign load = emit & (cyclic | any_win);
-
   // Empty the buffers of ports that do not take part, except while a slot of theirs is held
   assign drain = head_valid & ~take_part & ~keep;
-  assign pop = ({PORTS{emit}} & select) | drain;
+  assign pop = ({PORTS{emit}} & win) | drain;
 
   // Register the winner and its slot. The record stays in its slot and is
   // read in the next cycle through selects that all start at flops, which
@@ -94,18 +88,18 @@ module txc_merge #(
     if (!core_reset_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= load | pick_hold;
+      pick_valid <= emit | pick_hold;
     end
   end
 
-  // Take the select whenever the pick is not held, so that the late win
-  // steers data and never a load enable. A select taken without a load is
-  // never used, since the pick is then empty.
+  // Take the win whenever the pick is not held, so that the late win steers
+  // data and never a load enable. A win taken without an emit is never
+  // used, since the pick is then empty.
   always_ff @(posedge core_clk) begin
     if (!pick_hold) begin
-      pick_port <= select;
+      pick_port <= win;
       for (int port = 0; port < PORTS; port++) begin
-        pick_slot[port] <= {PREFETCH_DEPTH{select[port]}} & head_slot[port];
+        pick_slot[port] <= {PREFETCH_DEPTH{win[port]}} & head_slot[port];
       end
     end
   end
@@ -147,6 +141,7 @@ module txc_merge #(
   // Keep the previous record's timestamp to check the order one cycle later
   always_ff @(posedge output_clk) begin
     merge_record <= picked_record;
+    reference <= picked_record.timestamp - REFERENCE_LAG;
     previous_timestamp <= merge_record.timestamp;
   end
 
@@ -166,7 +161,7 @@ module txc_merge #(
     if (!core_reset_n) begin
       order_error_event <= 1'b0;
     end else begin
-      order_error_event <= (check_order & (order_difference < 0)) | (load & cyclic);
+      order_error_event <= check_order & (order_difference < 0);
     end
   end
 

@@ -70,7 +70,9 @@ module txc_quad_read_control (
     .data_out(toggle_seen)
   );
 
-  // Hold on either reset, clear once the tap side has cleared, run again once the tap side runs
+  // Hold on either reset, clear once the tap side has cleared, run again once the tap side runs.
+  // Only an acknowledge seen after the latest tap reset counts, and a tap reset that starts
+  // during the handshake starts it again, since the tap side then holds and has lost the request.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       hold_state <= HOLD;
@@ -82,17 +84,21 @@ module txc_quad_read_control (
           end
         end
         HOLD: begin
-          if (acknowledge_seen) begin
+          if (acknowledge_seen && tap_reset_copy_n) begin
             hold_state <= CLEARED;
           end
         end
         CLEARED: begin
-          if (tap_reset_copy_n) begin
+          if (!tap_reset_copy_n) begin
+            hold_state <= HOLD;
+          end else begin
             hold_state <= RELEASE;
           end
         end
         default: begin
-          if (!acknowledge_seen) begin
+          if (!tap_reset_copy_n) begin
+            hold_state <= HOLD;
+          end else if (!acknowledge_seen) begin
             hold_state <= RUN;
           end
         end
