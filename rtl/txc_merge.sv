@@ -51,7 +51,7 @@ module txc_merge #(
     logic [31:0] distance;
 
     assign distance = head_timestamp[port] - reference;
-    assign far[port] = emitted_before & distance[31];
+    assign far[port] = distance[31];
   end
 
   // Compare every pair of heads at once; where both are near or both far, their signed difference is exact
@@ -141,8 +141,16 @@ module txc_merge #(
   // Keep the previous record's timestamp to check the order one cycle later
   always_ff @(posedge output_clk) begin
     merge_record <= picked_record;
-    reference <= picked_record.timestamp - REFERENCE_LAG;
     previous_timestamp <= merge_record.timestamp;
+  end
+
+  // Start the reference at zero, so that the order is total from the first record
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      reference <= '0;
+    end else if (pick_move) begin
+      reference <= picked_record.timestamp - REFERENCE_LAG;
+    end
   end
 
   always_ff @(posedge core_clk) begin
