@@ -108,7 +108,8 @@ loads to the block's arcs.
 The capture ports have no backpressure. Each port may send one transfer in
 every four tap cycles, and an enabled port that is idle should send a null
 every fourth tap cycle, or the merge waits for it and the other ports can
-overflow. pair_valid never depends on pair_ready in the same cycle, and the
+overflow. How far one port's records may trail another's on arrival is
+limited in the interface specification (Capture ports). pair_valid never depends on pair_ready in the same cycle, and the
 block never drops a pair, so the trace writer may hold pair_ready low for as
 long as it needs. While it does, the block stalls and its FIFOs fill, and
 once they are full they drop and count records at the capture ports.
@@ -173,8 +174,9 @@ functional trees. With scan_mode at 1 the muxes select it, so in shift mode
 scan_clk clocks every flop.
 
 Every clock crossing inside the block is synchronized. A tap clock that
-stops for 16 core cycles takes its quad's ports out of the merge until the
-quad's next tap reset (see the interface specification, Stopped tap clock).
+stops takes its quad's ports out of the merge until the quad's next tap
+reset, or a core reset, has ended with the clock running (see the interface
+specification, Stopped tap clock).
 
 Clock figures of run r32
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,12 +430,12 @@ reset.
      - clears the merge, the table, the queues, every register and the
        bridge's hclk half, empties all eight FIFOs and withdraws pair_valid
        from the first core_clk edge. Captures are ignored and not counted.
-       An AHB transfer that was waiting for the core, and every later one,
-       gets ERROR.
-     - An AHB transfer that starts in the first hclk cycle after the release
-       gets ERROR, and one that starts eight or more hclk cycles after it
-       completes normally. Every register holds its reset value, so all
-       ports are disabled until you write CONTROL.
+       An AHB transfer that has not ended by the third rising hclk edge
+       after core_rst_n falls, and every later one, gets ERROR.
+     - An AHB transfer whose address phase is sampled before the fifth
+       rising hclk edge after the release gets ERROR, and the slave takes
+       transfers from that edge. Every register holds its reset value, so
+       all ports are disabled until you write CONTROL.
    * - tap_a_rst_n
      - empties the FIFOs of ports 0 to 3, which is a loss, and takes those
        ports out of the merge. Ports 4 to 7, the pair port, the registers
@@ -456,15 +458,15 @@ You may release the four resets in any order and at any time. Each FIFO's
 two sides leave reset together through a handshake, so a quad's ports join
 the merge only once both its tap reset and core_rst_n have ended, whichever
 comes last. Release a tap reset only with its tap clock running, because a
-quad whose clock does not run after its reset is found stopped again after
-16 core cycles.
+quad whose clock does not run after its reset is found stopped again.
 
 At power-up, assert all four resets, start the clocks and release the resets
-in any order. Wait at least eight hclk cycles after core_rst_n rises and
-five hclk edges after hresetn rises before the first AHB transfer, or repeat
-a transfer that gets ERROR. Then write TIMEOUT if you need a timeout other
-than the reset value of 2^20 ns, and write CONTROL with the port roles and enables. A
-write takes effect in the core domain before its AHB transfer completes.
+in any order. Let the first AHB address phase be sampled no earlier than the
+fifth rising hclk edge after the later of core_rst_n and hresetn rises, or
+repeat a transfer that gets ERROR. Then write TIMEOUT if you need a timeout
+other than the reset value of 2^20 ns, and write CONTROL with the port roles
+and enables. A write takes effect in the core domain before its AHB transfer
+completes.
 
 After a core reset alone, software must write CONTROL again, because every
 register is back at its reset value. After a tap reset or an hclk reset

@@ -223,6 +223,12 @@ waits for a record from every enabled port, so a port that sends fewer holds
 back the other ports and can make them overflow. A disabled port's transfers
 are ignored and not counted, and it need not send nulls.
 
+A port that joins the merge, when it is enabled or when its quad returns
+after a reset, must not trail the ports already in it by more than 8 ns
+(records with equal timestamps reach the block within 8 ns of each other). A
+port that trails further leaves the merge older than stream time when it
+joins, which sets ORDER_ERROR and ends every entry and loss mark.
+
 The header carries DW0 in capN_header[95:64], DW1 in [63:32] and DW2 in
 [31:0], each DW with the PCIe bit numbering (bit 31 of a DW is bit 7 of its
 byte 0). The header formats are those of "Design and Implementation of DMA
@@ -440,7 +446,8 @@ inserted into it is ambiguous, and so is every pair that a lookup makes in
 it, because the lost record may have been the true partner of the copy or of
 the entry. A conflict also sets the loss mark of its own set, as the insert
 table shows. A tap reset, or a stop of a quad's clock, is a loss even when the
-quad's FIFOs hold no record. Records of a disabled port are not losses.
+quad's FIFOs hold no record. A tap reset that overlaps a core reset is not a
+loss. Records of a disabled port are not losses.
 
 Aging
 ~~~~~
@@ -484,7 +491,8 @@ A transfer gets the two-cycle ERROR response in these cases:
 
 * hsize is not 2, or haddr[1:0] is not 0
 * the core domain is in reset, or the slave has not yet seen it leave reset
-* the transfer was waiting for the core when core_rst_n was asserted
+* the transfer has not ended by the third rising hclk edge after core_rst_n
+  falls
 
 An access to an unmapped address reads 0, ignores a write and gets OKAY.
 
@@ -492,7 +500,8 @@ Registers
 ---------
 
 All registers are in the core domain. A write takes effect there before the
-access completes on the AHB port.
+access completes on the AHB port. A read returns the register's value from
+one core cycle between its address phase and the end of its transfer.
 
 .. list-table::
    :header-rows: 1
@@ -609,9 +618,10 @@ When requests meet
    * - a CONTROL write in mid-traffic
      - the new enables and roles apply to every record captured from the
        eighth rising tap edge after the write completes. For records
-       captured earlier, either value may apply. Records of a port that is
-       being disabled are discarded without counting. Entries in the table
-       stay live when roles change.
+       captured earlier, either value may apply. A port that the write
+       enables never takes a record captured before the write's address
+       phase. Records of a port that is being disabled are discarded
+       without counting. Entries in the table stay live when roles change.
    * - a TIMEOUT write in mid-traffic
      - entries and loss marks that are live at the write may stop being
        live at once or at any time up to one new timeout of stream time
@@ -653,10 +663,8 @@ between them.
   transfer that hresetn abandons may or may not have taken effect, as in
   release 1.0. If it did, its enables, roles and clear all took effect
   together, because the core takes the whole word in one cycle. An access
-  that
-  gets ERROR (for example one that starts in the first hclk cycle after
-  core_rst_n rises, or before the fifth rising hclk edge after hresetn rises)
-  clears nothing.
+  that gets ERROR (for example one whose address phase is sampled before the
+  fifth rising hclk edge after core_rst_n or hresetn rises) clears nothing.
 
 Every other behaviour, port and timing budget of release 1.1 is that of
 release 1.0.
@@ -679,13 +687,13 @@ Below, a reset ends when its port rises.
    * - core_rst_n
      - Captures on all eight ports are ignored and not counted. pair_valid
        is low from the first core_clk edge, so a pair that was offered is
-       withdrawn. A transfer waiting for the core, and every later transfer,
-       gets ERROR.
+       withdrawn. A transfer that has not ended by the third rising hclk
+       edge after core_rst_n falls gets ERROR, and so does every later
+       transfer.
      - Every register has its reset value, so all ports are disabled, and
-       the table, queues and FIFOs are empty. Transfers get ERROR until the
-       slave sees the core out of reset. A transfer that starts in the first
-       hclk cycle after core_rst_n rises gets ERROR, and one that starts
-       eight or more hclk cycles after it completes normally.
+       the table, queues and FIFOs are empty. A transfer whose address
+       phase is sampled before the fifth rising hclk edge after core_rst_n
+       rises gets ERROR, and the slave takes transfers from that edge.
    * - tap_a_rst_n
      - Captures on ports 0 to 3 are ignored and not counted. Their FIFOs
        are emptied, which is a loss, and the ports leave the merge. Ports 4
@@ -718,14 +726,16 @@ ambiguous for up to one timeout of stream time after a tap reset.
 Stopped tap clock
 -----------------
 
-When a quad's tap clock has not toggled for about 16 core cycles, the quad
-is stopped. Its ports leave the merge, the records in their FIFOs are
-discarded as a loss, and QUAD_A_STOPPED or QUAD_B_STOPPED is set. The merge
-waits for the stopped ports only during those 16 cycles, far less than the
-other ports' FIFOs cover, so the other quad does not overflow and carries
-on. Records offered on a stopped quad's ports are discarded and not counted.
-A pause shorter than 16 core cycles only delays the merge.
+A quad is stopped once 18 ns pass without a rising edge of its tap clock.
+Its ports leave the merge, the records in their FIFOs are discarded as a
+loss, and QUAD_A_STOPPED or QUAD_B_STOPPED is set. The merge waits for the
+stopped ports only during those 18 ns, far less than the other ports' FIFOs
+cover, so the other quad does not overflow and carries on. Records offered on
+a stopped quad's ports are discarded and not counted. Rising edges at most
+15 ns apart only delay the merge. The watch pauses while the quad's tap reset
+is asserted, so a clock that stops during the reset is found stopped only
+after the reset ends.
 
-The quad's ports take part again only after its next tap reset has ended
-with the clock running. The STATUS bit clears when that reset ends. If the
-clock is still stopped, the quad is found stopped again.
+The quad's ports take part again only after its next tap reset, or a core
+reset, has ended with the clock running. The STATUS bit clears when that
+reset ends. If the clock is still stopped, the quad is found stopped again.

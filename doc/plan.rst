@@ -521,8 +521,9 @@ while the other quad overflowed. The core therefore watches a flop that each
 quad toggles every tap cycle. When the toggle has not changed for 16 core
 cycles, the quad's ports leave the merge, their FIFO contents are discarded
 and QUAD_A_STOPPED or QUAD_B_STOPPED is set in STATUS. They rejoin only after
-the next tap reset of that quad has ended with its clock running, which also
-clears the bit.
+the quad's next tap reset, or a core reset, has ended with the clock running,
+which also clears the bit. The interface specification gives the watch's
+limits in ns.
 
 Modes
 -----
