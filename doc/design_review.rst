@@ -36,13 +36,17 @@ Findings
        waits forever and ports 4 to 7 overflow. A core reset while the clock
        is stopped clears the read pointer but not the write pointer, so old
        records are read again, and a release as the clock restarts makes the
-       Gray pointer jump.
+       Gray pointer jump. A tap reset that starts inside the FIFO reset
+       handshake leaves the quad stuck and the merge stopped for every port.
      - high
      - The core watches each quad's clock. After 16 quiet core cycles the
        quad's ports leave the merge, their FIFOs are discarded and a status
-       bit is set until the next tap reset. The two sides of each FIFO are
-       reset as a pair.
-     - bench runs test=clock_stop, test=core_reset, test=tap_reset
+       bit is set until a tap reset or core reset ends with the clock
+       running. The two sides of each FIFO are reset as a pair, and the core
+       side leaves its hold only on an acknowledge seen while its copy of the
+       tap reset is high, so a reset at any time starts the handshake again.
+     - bench runs test=clock_stop, test=core_reset, test=tap_reset,
+       test=reset_race
    * - R3
      - core_rst_n pulses alone just after a write. The bridge's core half
        clears while the hclk request toggle stays set, so the write is done
@@ -101,9 +105,13 @@ Findings
        signed difference wraps negative, it sorts first and ports 0 to 6
        starve for 1.3 s.
      - medium
-     - The 2^31 ns order window is stated, and the sticky ORDER_ERROR bit
-       is set when a record leaves older than the one before it.
-     - bench run test=wrap
+     - The merge orders heads by their distance after a reference that
+       trails the merged records by 2^20 ns, and a head 2^31 ns or more
+       past it leaves after every nearer head. The records that waited
+       through a stall of any length leave first, except after a stall
+       within about 2^20 ns below a multiple of 2^32 ns. ORDER_ERROR is set
+       when a record leaves older than the one before it.
+     - bench runs test=wrap, test=long_stall
    * - R10
      - The 84 um ways cannot sit in the north half of a 129 um core, and a
        25 um channel between them would hold about 1,420 um2 of logic at
@@ -154,8 +162,8 @@ Findings
        compare (for example 0x00000000, 0x55555555 and 0xAAAAAAAA, each
        older than the next), so no port wins and the merge stops for good.
      - high
-     - When no port wins, the lowest-numbered port that takes part is popped
-       in the next cycle and ORDER_ERROR is set.
+     - The merge orders heads by their distance after the reference of
+       R9, which is a total order, so no cycle can form.
      - bench run test=wrap
    * - C3
      - A port is disabled in mid-traffic. Records written before its tap

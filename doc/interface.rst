@@ -315,16 +315,54 @@ either through the hash or because a 4DW request is keyed on Address[63:32]
 only. The pairing rules below flag every pair that such sharing could have
 made wrong while both requests are in the table.
 
+Merge order
+-----------
+
+The merge orders its heads by their distance after a reference R, which
+trails the merged records by 2^20 ns. A head's distance is its timestamp
+minus R, modulo 2^32. Of the heads of the ports in the merge, the one with
+the smallest distance leaves first, and heads at equal distance leave in
+port order.
+
+R is 0 after a core reset. A record that the merge chooses passes to the
+merge's output register in the next core cycle, or later while the table's
+input queue is full, and R then becomes that record's timestamp minus 2^20 ns,
+modulo 2^32. A choice made in the cycle of such a pass still uses the R from
+before it, so while the merge chooses a record in every cycle, R belongs to
+the last record but one.
+
+The order has these effects:
+
+* In normal traffic every head lies less than 2^31 - 2^20 ns after R, so
+  records leave in timestamp order, also across the wrap at 2^32 ns.
+* A head up to about 2^20 ns (1.05 ms) behind the merged stream still leaves
+  first. It is then older than the record before it, which sets
+  ORDER_ERROR. A head further behind counts as far ahead and leaves after
+  every nearer head.
+* After a north stall (pair_ready low) of any length, no port is shut out of
+  the merge. Heads captured before the stall leave before records captured
+  after it, unless the stall's length lies within about 2^20 ns, plus the
+  age spread of the waiting records (a few hundred ns), below a multiple of
+  2^32 ns (4.295 s). In that band fresh records can leave ahead of waiting
+  ones for up to about that time.
+
+ORDER_ERROR is set when a record leaves the merge whose timestamp minus that
+of the record before it, as a signed 32-bit number, is negative. After a
+stall whose length modulo 2^32 ns lies between 2^31 and 2^32 ns, the first
+record captured after the stall therefore reads as older than the last one
+before it, and ORDER_ERROR is set although the order was kept.
+
 Pair port
 ---------
 
 A pair moves on a rising core_clk edge at which pair_valid and pair_ready are
 both high. Once pair_valid is high, pair_valid and pair_data hold until that
 edge. pair_valid never depends on pair_ready in the same cycle. Pairs leave in
-the order in which their lookup records left the merge, which is timestamp
-order. The block never drops a pair. When you hold pair_ready low, the block
-stalls and, once its FIFOs are full, drops and counts records at the capture
-ports.
+the order in which their lookup records left the merge (see Merge order). The
+block never drops a pair. When you hold pair_ready low, the block stalls and,
+once its FIFOs are full, drops and counts records at the capture ports. You
+may hold it low for any length of time, and Merge order gives the order of
+the records that follow.
 
 .. list-table:: Pair record (pair_data)
    :header-rows: 1
@@ -561,9 +599,8 @@ one core cycle between its address phase and the end of its transfer.
      - 0
 
 Port p runs from 0 to 7. Reserved bits read 0 and ignore writes. ORDER_ERROR
-is set when a record leaves the merge older than the one before it, or when
-the merge has to break a cycle among its heads. QUAD_A_STOPPED and
-QUAD_B_STOPPED are described under Stopped tap clock.
+is described under Merge order, and QUAD_A_STOPPED and QUAD_B_STOPPED under
+Stopped tap clock.
 
 The counters are 32 bits wide. A write of any value clears a counter, and in
 release 1.1 a CONTROL write with bit 16 set clears all 32 of them. Each

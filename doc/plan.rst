@@ -238,27 +238,37 @@ Merge
 
 The merge emits a record once every port that takes part holds a head. A port
 takes part while it is enabled in both clock domains, out of reset, and its
-quad's clock runs. All 28 pairs of heads are compared at once, and port *p*
-wins when, against every other port *q* that takes part, the signed 32-bit
-difference of their timestamps is negative, or zero with *p* lower than *q*.
-Each port ANDs its seven results, and the winner's buffer is popped in the
-same cycle. Equal timestamps therefore leave in port order. Only the head
-timestamps sit in registers that feed the comparators. The merge registers
-the one-hot winner and the slot it popped, and loads the record from that
-prefetch slot into its output register in the next cycle, so the 128-bit
-record select stays out of the compare and pop loop. The slot is freed once
-the output register has taken its record. For each pair
-of ports only the difference of the higher-numbered port's timestamp minus
-the lower one's is formed, so at a distance of exactly 2^31 ns the
-higher-numbered port leaves first and the order stays antisymmetric.
+quad's clock runs. The heads are ordered by their distance after a reference
+R, a register that trails the merged records by 2^20 ns. A core reset clears
+R, and each record that enters the merge's output register loads R with its
+timestamp minus 2^20, modulo 2^32. A head whose distance (its timestamp minus
+R) is 2^31 or more is far, and the others are near.
 
-Signed differences let the timestamps wrap at 2^32 ns, but order holds only
-while the records held in the block span less than 2^31 ns (about 2.1 s). A
-longer stall can break it in two ways. An emitted record can be older than
-the one before it, or the heads can form a cycle in which no port wins. In
-the second case the lowest-numbered port that takes part is popped in the
-next cycle, so the merge never hangs. Both cases set the sticky ORDER_ERROR
-bit in STATUS.
+All 28 pairs of heads are compared at once. Two heads that are both near or
+both far are ordered by the signed 32-bit difference of their timestamps,
+which is exact there, and otherwise the near head leaves first. Equal
+timestamps leave in port order. Port *p* wins when its head leaves before
+that of every other port that takes part. Each port ANDs its seven results,
+and the winner's buffer is popped in the same cycle. The order is total, so
+the heads cannot form a cycle and one port always wins. Only the head
+timestamps and R sit in registers that feed the comparators. The merge
+registers the one-hot winner and the slot it popped, and loads the record
+from that prefetch slot into its output register in the next cycle, so the
+128-bit record select stays out of the compare and pop loop. The slot is
+freed once the output register has taken its record.
+
+In normal traffic every head is near, so records leave in timestamp order
+across the wrap of the timestamps at 2^32 ns. The lag of 2^20 ns keeps a head
+that trails the stream slightly, such as that of a port that joins late,
+near, so that it leaves first. A north stall of any length shuts no port
+out. The records that waited through it are near, and a record captured
+after it is newer or, once the stall reaches 2^31 - 2^20 ns, far, so the
+waiting records leave first. Only a stall whose length lies within about
+2^20 ns below a multiple of 2^32 ns lets fresh records pass waiting ones for
+a while. ORDER_ERROR judges each record by its signed difference from the one
+before, so a stall whose length modulo 2^32 ns lies between 2^31 and 2^32 ns
+sets it although the order was kept. The exact rule and its limits are given
+in the interface specification (Merge order).
 
 Correlation table
 -----------------
@@ -461,6 +471,8 @@ without clock groups.
      - 4-bit Gray counter, synchronized and accumulated in core
    * - port enables, core to tap, and their acknowledgement
      - ``txc_sync`` in each direction
+   * - FIFO hold request, core to tap, and its acknowledgement
+     - ``txc_sync`` in each direction
    * - AHB access, hclk to core and back
      - request and acknowledge toggles through ``txc_sync``, data held
        stable
@@ -500,12 +512,20 @@ its state in the same cycle.
    * - hresetn
      - clears the AHB slave and the bridge's core half through its core copy
 
-Each FIFO's two sides are reset as a pair. A side holds (stops writing or
-reading, and its port leaves the merge) as soon as its own reset or the other
-side's reset is seen. It clears its pointers only while the other side
-reports that it holds too, and it resumes only once the other side reports
-that both resets have ended. A pointer therefore never changes while the
-other side samples it.
+The two sides of each quad's FIFOs are reset as a pair by a handshake through
+``txc_sync``. The core side (``txc_quad_read_control``) holds, so that it
+stops reading and the quad's ports leave the merge, during a core reset and
+whenever its copy of the quad's tap reset is low, and it sends a hold request
+to the tap side. The tap side (``txc_quad_write_control``) holds on its own
+reset or on that request, clears its write pointers while both hold, and
+acknowledges. The core side clears its read pointers while it holds and sees
+the acknowledge, and it leaves its hold only on an acknowledge seen while its
+tap reset copy is high. It then withdraws the request, and both sides run once
+the tap side has dropped the acknowledge. A tap reset seen in the middle of
+the handshake sends the core side back to its hold, and a core reset does the
+same, so a reset that starts at any time starts the handshake again. The
+quad's enabled ports take records from the twentieth rising tap edge after the
+last reset ends. A pointer never changes while the other side samples it.
 
 The bridge is also reset as one piece, because a core reset that cleared only
 the core half would let the hclk half replay its last request. The behaviour
