@@ -147,6 +147,7 @@ class Phase:
     def __init__(self, case, number, base, mode, writes, fresh, generated, check_status):
         self.stall = False
         self.loss_after = None
+        self.after_core_reset = False
         self.case = case
         self.number = number
         self.base = base & MASK32
@@ -247,12 +248,14 @@ def records_of(transfers):
     return records
 
 
-def run_model(case, nulls, lag, lead):
+def run_model(case, nulls, lag, lead, behind):
     """Run the whole case through the model; returns per-phase pairs and register values."""
-    block = model.Block()
+    block = model.Block(behind)
     block.loss_after = None
     results = []
     for phase in case.phases:
+        if phase.after_core_reset:
+            block.core_reset()
         if phase.fresh:
             block.table.reset()
             block.counters.clear()
@@ -305,7 +308,7 @@ def run_phase(block, port_lists, changes, lag, lead):
     saved = block.port_enable
     block.port_enable = 0xFF
     emitted, order_error = model.merge(filtered, [bool(records) or (saved >> port) & 1
-                                                  for port, records in enumerate(filtered)])
+                                                  for port, records in enumerate(filtered)], block.merge_state)
     block.port_enable = saved
     block.order_error = block.order_error or order_error
     pending_changes = list(changes)
@@ -344,7 +347,7 @@ def step(block, pending, record, lag, lead):
 
 
 def phase_pairs(block, port_lists, lag, lead):
-    emitted, order_error = model.merge(port_lists, block.taking_part())
+    emitted, order_error = model.merge(port_lists, block.taking_part(), block.merge_state)
     block.order_error = block.order_error or order_error
     pairs = []
     pending = []
@@ -359,7 +362,8 @@ def solve(case):
     """Model the case in every allowed timing and insist that all agree on the exact phases."""
     case.number()
     case.check()
-    variants = [(False, 0, 0), (True, 0, 0), (False, LAG_RECORDS, LEAD_SLOTS), (True, LAG_RECORDS, LEAD_SLOTS)]
+    variants = [(False, 0, 0, 2), (True, 0, 0, 2), (False, LAG_RECORDS, LEAD_SLOTS, 2),
+                (True, LAG_RECORDS, LEAD_SLOTS, 2), (False, 0, 0, 1), (True, 0, 0, 1)]
     outcomes = [run_model(case, *variant) for variant in variants]
     reference = outcomes[0]
     for variant, outcome in zip(variants[1:], outcomes[1:]):
@@ -536,7 +540,8 @@ def case_stall():
 def case_core_reset():
     case = Case("core_reset", "core reset in mid-traffic, then a clean phase")
     case.phase(0x0000_1000, mode=MODE_PREFIX, writes=[control(0xFF, 0x0F)], generated=(0x5EED_0005, 512, 4, 1))
-    case.phase(0x0080_0000, fresh=True, writes=[control(0xFF, 0x0F)], generated=(0x5EED_0006, 256, 4, 1))
+    phase = case.phase(0x0080_0000, fresh=True, writes=[control(0xFF, 0x0F)], generated=(0x5EED_0006, 256, 4, 1))
+    phase.after_core_reset = True
     return case
 
 
@@ -901,7 +906,7 @@ def case_aging():
 
 
 def case_wrap():
-    case = Case("wrap", "timestamps across 2^31 and 2^32, and a cycle among the heads")
+    case = Case("wrap", "timestamps across 2^31 and 2^32, and heads more than 2^31 apart")
 
     # Pairs across the sign change and across zero
     phase = case.phase(0x7FFF_FF00, writes=[control(0xFF, 0x55)], check_status=True)
@@ -922,21 +927,32 @@ def case_wrap():
             if transfer.slot >= 200 and transfer.slot not in (320, 336):
                 transfer.timestamp = (jump + 2 * (transfer.slot - 200)) & MASK32
 
-    # Heads that span more than 2^31 form a cycle; the lowest port goes first. Ports 3 to 7 stay out, because
-    # the end markers left in their buffers would join the cycle.
-    phase = case.phase(0x1000_0000, writes=[control(0x07, 0x55)], check_status=True)
-    heads = [0x1000_0000, 0x7000_0000, 0xD000_0000]
+    # Heads that span more than 2^31 leave by their distance after the merge's reference. The completion on
+    # port 2 lies 0x9000_0000 after the insert on port 0, so it is far and must leave after the copy on port 1,
+    # although it is the earlier head both in signed and in unsigned order. Leaving first, its jump would clear
+    # the table and the copy would miss. Two steps of 0x6000_0000 first move the reference to 0xC000_0000.
+    phase = case.phase(0x6000_0000, writes=[control(0x07, 0x55)], check_status=True)
     for port in range(3):
-        phase.send(port, 0, completion_header(0xB000 | port), timestamp=heads[port], fill=FILL_SILENT)
-    resume = 0xE000_0000
-    for port in range(3):
-        phase.send(port, 8, completion_header(0xB100 | port), timestamp=resume + 16 + port)
-    lane = Lane(phase)
+        phase.send(port, 0, completion_header(0xB000 | port), timestamp=0x6000_0000 + port)
+        phase.send(port, 8, completion_header(0xB100 | port), timestamp=0xC000_0000 + port)
+    near = 0xF000_0000
+    far = (near + 0x9000_0000) & MASK32
     header = request_header(0x00, unique_address(3), tag=3)
-    insert = lane.send(0, 20, header, timestamp=resume + 40)
-    lane.send(1, 40, header, timestamp=resume + 80, origin=insert)
+    insert = phase.send(0, 16, header, timestamp=near)
+    phase.send(1, 16, completion_header(0xB201), timestamp=near + 2)
+    phase.send(2, 16, completion_header(0xB202), timestamp=near + 4)
+    phase.send(2, 24, completion_header(0xB302), timestamp=far, fill=FILL_SILENT)
+    phase.send(1, 36, header, timestamp=near + 40, origin=insert)
+
+    # Then every head is far, and the signed difference orders them
+    lane = Lane(phase)
     for port in range(3):
-        lane.send(port, 60, completion_header(0xE000 | port), timestamp=resume + 120)
+        lane.send(port, 60, completion_header(0xB400 | port), timestamp=far + 16 + port)
+    header = request_header(0x00, unique_address(5), tag=5)
+    insert = lane.send(0, 72, header, timestamp=far + 40)
+    lane.send(1, 92, header, timestamp=far + 80, origin=insert)
+    for port in range(3):
+        lane.send(port, 112, completion_header(0xE000 | port), timestamp=far + 120)
 
     # The sticky bit clears on a write of 1 and stays clear in normal traffic
     phase = case.phase(0xE000_1000, writes=[control(0xFF, 0x55), (model.ADDR_STATUS, 1)], check_status=True)

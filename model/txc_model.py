@@ -352,41 +352,59 @@ class Table:
 
 # Merge
 
-def leaves_first(stamp, port, other_stamp, other):
-    """One signed difference per pair of ports, so that two heads exactly 2^31 apart still have an order."""
-    if port < other:
-        return signed32(other_stamp - stamp) >= 0
-    return signed32(stamp - other_stamp) < 0
+REFERENCE_LAG = 1 << 20
 
 
-def merge(port_lists, taking_part):
-    """Emit records in timestamp order from per-port lists, as the merge does when it never runs dry.
+def distance(stamp, reference):
+    """A head's distance after the reference. From 2^31 on the head is far and leaves after every near one."""
+    return (stamp - reference) & MASK32
 
-    Returns (emitted records, order_error). Each list holds the port's transfers in arrival order."""
+
+class MergeState:
+    """The last timestamps that left the merge since a core reset.
+
+    The reference trails a merged record by 2^20 ns and is zero until that record exists. A decision takes it
+    from the record decided two decisions before, or from the one just before once the merge has waited a
+    cycle, so the generator runs every case both ways."""
+
+    def __init__(self, behind=2):
+        self.behind = behind
+        self.emitted = []
+
+    def reference(self):
+        if len(self.emitted) < self.behind:
+            return 0
+        return (self.emitted[-self.behind] - REFERENCE_LAG) & MASK32
+
+    def previous(self):
+        return self.emitted[-1] if self.emitted else None
+
+    def push(self, timestamp):
+        self.emitted = self.emitted[-1:] + [timestamp & MASK32]
+
+
+def merge(port_lists, taking_part, state):
+    """Emit records from per-port lists in the merge's order, as the merge does when it never runs dry.
+
+    Returns (emitted records, order_error). Each list holds the port's transfers in arrival order, and state
+    carries the reference and the previous record from one call to the next."""
     heads = {port: 0 for port in range(PORTS) if taking_part[port]}
     emitted = []
     order_error = False
-    previous = None
     while True:
         ready = [port for port in heads if heads[port] < len(port_lists[port])]
         if not ready:
             break
+
         # Ports that ran out of input are treated as holding a later head, as the idle nulls guarantee
-        winner = None
-        for port in ready:
-            if all(leaves_first(port_lists[port][heads[port]].timestamp, port,
-                                port_lists[other][heads[other]].timestamp, other)
-                   for other in ready if other != port):
-                winner = port
-                break
-        if winner is None:
-            winner = min(ready)
-            order_error = True
+        reference = state.reference()
+        winner = min(ready, key=lambda port: (distance(port_lists[port][heads[port]].timestamp, reference), port))
         record = port_lists[winner][heads[winner]]
         heads[winner] += 1
+        previous = state.previous()
         if previous is not None and signed32(record.timestamp - previous) < 0:
             order_error = True
-        previous = record.timestamp
+        state.push(record.timestamp)
         emitted.append(record)
     return emitted, order_error
 
@@ -394,12 +412,16 @@ def merge(port_lists, taking_part):
 class Block:
     """The block from the merge output to the north port, with its registers."""
 
-    def __init__(self):
+    def __init__(self, behind=2):
         self.counters = Counters()
         self.table = Table(TIMEOUT_RESET, self.counters)
+        self.merge_state = MergeState(behind)
         self.port_enable = 0
         self.port_role = 0
         self.order_error = False
+
+    def core_reset(self):
+        self.__init__(self.merge_state.behind)
 
     def write_register(self, address, value):
         value &= MASK32
@@ -439,7 +461,7 @@ class Block:
 
         lag is the number of records that the merge emits ahead of the table operation in progress, so
         that stream time may run ahead of the operation being executed."""
-        emitted, order_error = merge(port_lists, self.taking_part())
+        emitted, order_error = merge(port_lists, self.taking_part(), self.merge_state)
         self.order_error = self.order_error or order_error
         pairs = []
         pending = []
