@@ -97,7 +97,7 @@
       "+test=tap_reset",
       "+test=hclk_reset",
       "+test=clock_stop",
-      "+test=wrap",
+      "+test=wrap,long_stall",
       "+test=registers",
       "+test=enable"
     ]

@@ -24,6 +24,10 @@ LAG_RECORDS = 24
 LEAD_SLOTS = 48
 UNBOUNDED = 1 << 30
 
+# The long stall's jump of the time base, and the tap cycle at which the nulls of both ports carry it
+LONG_STALL_JUMP = (1 << 31) + (1 << 20)
+LONG_STALL_SLOT = 360
+
 FMT_REQUESTS = (0x00, 0x40, 0x20, 0x60)
 FMT_OTHERS = (0x0A, 0x4A, 0x30, 0x74)
 
@@ -1016,9 +1020,36 @@ def case_registers():
     return case
 
 
+def case_long_stall():
+    case = Case("long_stall", "pair_ready low while the time base jumps by 2^31 + 2^20 ns, then port 0 pairs again")
+
+    # Sixteen pairs 10 ns apart fill the output queue, the table and the input queue, and a completion follows
+    # 300 ns later. Nulls of both ports then carry the jump. Operations still queued when the jump reaches the
+    # table may miss, so the bench checks this phase against the stimulus alone.
+    phase = case.phase(0x0001_0000, mode=MODE_CHECK, writes=[control(0x03, 0x01)])
+    for index in range(16):
+        header = request_header(0x00, unique_address(700 + index), requester_id=0x0700, tag=index)
+        insert = phase.send(0, 8 + 10 * index, header)
+        phase.send(1, 13 + 10 * index, header, origin=insert)
+    phase.send(0, 313, completion_header(0xA000))
+    jump = phase.base + 2 * LONG_STALL_SLOT + LONG_STALL_JUMP
+    for port in range(2):
+        phase.send(port, LONG_STALL_SLOT, 0, timestamp=jump, null=True)
+
+    # Forty requests over 10 us after the stall, each copied 200 ns later
+    phase = case.phase(jump + 0x2000, fresh=True, check_status=True)
+    lane = Lane(phase)
+    for index in range(40):
+        header = request_header(0x00, unique_address(720 + index), requester_id=0x0701, tag=index)
+        lane.pair(0, 1, 16 + 125 * index, 100, header)
+    lane.end(5100)
+    return case
+
+
 def main():
     cases = [case_workload(), case_pairing(), case_aging(), case_half_share(), case_stall(), case_core_reset(),
-             case_tap_reset(), case_hclk_reset(), case_clock_stop(), case_wrap(), case_registers(), case_enable()]
+             case_tap_reset(), case_hclk_reset(), case_clock_stop(), case_wrap(), case_registers(), case_enable(),
+             case_long_stall()]
     for case in cases:
         write_case(case)
     return 0

@@ -36,6 +36,7 @@ module txc_tb;
   int phase_count;
   real core_period_ns;
   int watchdog_us;
+  realtime watchdog_end;
   int failures;
 
   // Clocks and resets
@@ -1925,24 +1926,74 @@ module txc_tb;
     end
   endtask
 
-  // Main
-  initial begin
-    failures = 0;
-    port_count = PORTS;
-    group_count = 4;
-    size_count = 8;
-    retry_limit = 50;
+  // Long north stall
+  // The bench jumps the time base by 2^31 + 2^20 ns instead of holding pair_ready low that long.
+  localparam int STALL_CHECK_SLOTS = 5000;
+
+  task automatic run_long_stall();
+    logic [31:0] paired;
+    logic [31:0] missed;
+    logic [31:0] value;
+    int lookups;
+    int first_slot;
+
+    // Hold the north port over the pairs, the completion and the jump
+    set_pair_ready(1'b0);
+    begin_phase(0);
+    wait_slot(0, 0, phase_last_slot[0] + 4);
+    $display("[%0t] phase 0: north port released after the time base jumped, %0d pairs so far", $time,
+             phase_pairs_seen[0]);
+    set_pair_ready(1'b1);
+    finish_phase(0, 1'b0);
+
+    // Count every stalled copy once; those queued behind the jump may miss
+    lookups = 0;
+    for (int index = 0; index < stim_count[1]; index++) begin
+      if (stim_phase[1][index] == 0 && !stim_null[1][index] && is_request(stim_header[1][index])) begin
+        lookups++;
+      end
+    end
+    reg_read(counter_address(0, 1), paired);
+    reg_read(counter_address(1, 1), missed);
+    reg_read(ADDR_STATUS, value);
+    $display("[%0t] phase 0: %0d of %0d stalled copies paired, %0d missed, ORDER_ERROR %0b", $time, paired, lookups,
+             missed, value[0]);
+    if (paired + missed != 32'(lookups) || paired != 32'(phase_pairs_seen[0])) begin
+      fail($sformatf("MATCH[1] %0d and MISS[1] %0d after the stall, for %0d copies and %0d pairs", paired, missed,
+                     lookups, phase_pairs_seen[0]));
+    end
+    if (value[2:1] != 2'b00) begin
+      fail($sformatf("STATUS %08x after the stall", value));
+    end
+    for (int port = 0; port < 2; port++) begin
+      reg_expect(counter_address(3, port), 32'd0, "after the stall");
+    end
+
+    // Port 0 stays in the merge once the stall has ended
+    begin_phase(1);
+    first_slot = -1;
+    for (int index = 0; index < stim_count[0]; index++) begin
+      if (first_slot < 0 && stim_phase[0][index] == 1 && is_request(stim_header[0][index])) begin
+        first_slot = stim_slot[0][index];
+      end
+    end
+    wait_slot(0, 1, first_slot + STALL_CHECK_SLOTS);
+    reg_read(counter_address(3, 0), value);
+    $display("[%0t] phase 1: 10 us after the requests began, %0d pairs, OVERFLOW[0] %0d", $time,
+             phase_pairs_seen[1], value);
+    if (value != 32'd0) begin
+      fail($sformatf("OVERFLOW[0] reads %0d 10 us after the requests began", value));
+    end
+    finish_phase(1, 1'b0);
+  endtask
+
+  // Test state, cleared before each test of a run
+  task automatic clear_test_state();
     phase_count = 0;
-    core_period_ns = 1.0;
-    watchdog_us = 200;
     tap_a_running = 1'b1;
     tap_b_running = 1'b1;
     skip_missed[0] = 1'b0;
     skip_missed[1] = 1'b0;
-    core_rst_n = 1'b1;
-    tap_a_rst_n = 1'b1;
-    tap_b_rst_n = 1'b1;
-    hresetn = 1'b1;
     pair_ready = 1'b1;
     monitor_on = 1'b1;
     role_check = 1'b1;
@@ -1951,7 +2002,6 @@ module txc_tb;
     expected_index = 0;
     exact_mismatches = 0;
     ambiguous_pairs = 0;
-    core_reset_edges = 0;
     last_pair_cycle = 0;
     for (int phase = 0; phase < PHASES; phase++) begin
       phase_started[phase] = 1'b0;
@@ -1963,12 +2013,22 @@ module txc_tb;
         offered[port][phase] = 0;
       end
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+
+    // Restart the drivers on the running time base, two ns per tap cycle
+    for (int port = 0; port < PORTS; port++) begin
+      next_index[port] = 0;
+      anchor_timestamp[port] = '0;
+      anchor_cycle[port] = 0;
+      anchor_fill[port] = FILL_ADVANCE;
+      last_sent[port] = -4;
     end
-    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
-      $display("core_clk period %0.3f ns", core_period_ns);
-    end
+  endtask
+
+  // Run one test from a full reset
+  task automatic run_test();
+    clear_test_state();
+    watchdog_us = 200;
+    watchdog_end = $realtime + real'(watchdog_us) * 1000.0;
     $display("[%0t] run %s", $time, test_name);
     load_case(test_name);
     reset_all();
@@ -1985,18 +2045,56 @@ module txc_tb;
       "wrap": run_wrap();
       "registers": run_registers();
       "enable": run_enable();
-      default: fail($sformatf("unknown run %s", test_name));
+      "long_stall": run_long_stall();
+      default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // Main
+  // A run is one test or a comma-separated list of tests, taken in turn.
+  string test_list;
+  int name_start;
+
+  initial begin
+    failures = 0;
+    port_count = PORTS;
+    group_count = 4;
+    size_count = 8;
+    retry_limit = 50;
+    core_period_ns = 1.0;
+    watchdog_end = 0.0;
+    core_rst_n = 1'b1;
+    tap_a_rst_n = 1'b1;
+    tap_b_rst_n = 1'b1;
+    hresetn = 1'b1;
+    core_reset_edges = 0;
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("core_clk period %0.3f ns", core_period_ns);
+    end
+    name_start = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        test_name = test_list.substr(name_start, index - 1);
+        name_start = index + 1;
+        run_test();
+      end
+    end
     $display("FIGURE cycles %0d", core_cycle);
     finish_run();
   end
 
-  // Watchdog
+  // Watchdog of the test in progress
   initial begin
-    #1;
-    #(real'(watchdog_us) * 1000.0);
-    fail($sformatf("watchdog: run %s did not end within %0d us", test_name, watchdog_us));
-    finish_run();
+    forever begin
+      #1000;
+      if (watchdog_end > 0.0 && $realtime > watchdog_end) begin
+        fail($sformatf("watchdog: test %s did not end within %0d us", test_name, watchdog_us));
+        finish_run();
+      end
+    end
   end
 
 endmodule
