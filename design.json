@@ -94,7 +94,7 @@
       "+test=half_share",
       "+test=stall",
       "+test=core_reset",
-      "+test=tap_reset",
+      "+test=tap_reset,reset_race",
       "+test=hclk_reset",
       "+test=clock_stop",
       "+test=wrap,long_stall",

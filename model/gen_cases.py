@@ -1046,10 +1046,16 @@ def case_long_stall():
     return case
 
 
+def case_reset_race():
+    case = Case("reset_race", "a second reset across the quad FIFO reset handshake, in traffic that the bench builds")
+    case.phase(0x0000_1000, mode=MODE_CHECK)
+    return case
+
+
 def main():
     cases = [case_workload(), case_pairing(), case_aging(), case_half_share(), case_stall(), case_core_reset(),
              case_tap_reset(), case_hclk_reset(), case_clock_stop(), case_wrap(), case_registers(), case_enable(),
-             case_long_stall()]
+             case_long_stall(), case_reset_race()]
     for case in cases:
         write_case(case)
     return 0

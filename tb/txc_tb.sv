@@ -1439,29 +1439,30 @@ module txc_tb;
   localparam int TRAFFIC_DENSE_SLOTS = 400;
   localparam int TRAFFIC_SLOTS = 800;
 
-  task automatic add_reset_traffic(input int phase, input logic [31:0] base);
-    int inserts;
+  // Keys of the reset traffic, numbered across calls so that no key comes back within a run
+  int traffic_keys;
+
+  task automatic add_reset_traffic(input int phase, input logic [31:0] base, input int slots, input int dense_slots);
     int first_index [4];
     int earlier;
     int origin;
     logic [31:0] address;
     logic [37:0] key;
     logic [95:0] header;
-    inserts = 0;
     for (int port = 0; port < 4; port++) begin
       first_index[port] = stim_count[port];
     end
-    for (int index = 0; 4 * index < TRAFFIC_SLOTS; index++) begin
+    for (int index = 0; 4 * index < slots; index++) begin
 
       // Give each insert its own key and the sets in turn, so that no insert finds both ways live
       for (int port = 0; port < 4; port++) begin
-        if (4 * index < TRAFFIC_DENSE_SLOTS || index % 4 == 0) begin
-          address = {2'b01, 16'(inserts), 8'd0, 6'd0};
+        if (4 * index < dense_slots || index % 4 == 0) begin
+          address = {2'b01, 16'(traffic_keys), 8'd0, 6'd0};
           header = make_header(8'h40, 10'd1, 10'(index), 16'hA000 | 16'(port), 4'h0, 4'hF, address);
           key = header_key(header);
-          address[13:6] = 8'(inserts) ^ key[7:0];
+          address[13:6] = 8'(traffic_keys) ^ key[7:0];
           header = make_header(8'h40, 10'd1, 10'(index), 16'hA000 | 16'(port), 4'h0, 4'hF, address);
-          inserts++;
+          traffic_keys++;
         end else begin
           header = make_header(8'h4A, 10'd1, 10'(index), 16'hC000 | 16'(port), 4'h0, 4'h0, 32'd0);
         end
@@ -1505,7 +1506,7 @@ module txc_tb;
     int lookups_taken [PORTS];
     int lookups_possible [PORTS];
     int pairs [PORTS];
-    add_reset_traffic(phase, 32'h0100_0000);
+    add_reset_traffic(phase, 32'h0100_0000, TRAFFIC_SLOTS, TRAFFIC_DENSE_SLOTS);
     reg_write(ADDR_CONTROL, 32'h0000_0FFF);
     current_phase = phase;
     set_pair_ready(1'b0);
@@ -1946,7 +1947,7 @@ module txc_tb;
     set_pair_ready(1'b1);
     finish_phase(0, 1'b0);
 
-    // Count every stalled copy once; those queued behind the jump may miss
+    // Count each stalled copy once. Copies still queued when the jump clears the table miss.
     lookups = 0;
     for (int index = 0; index < stim_count[1]; index++) begin
       if (stim_phase[1][index] == 0 && !stim_null[1][index] && is_request(stim_header[1][index])) begin
@@ -1987,6 +1988,236 @@ module txc_tb;
     finish_phase(1, 1'b0);
   endtask
 
+  // Reset races
+  // A second reset is swept across the quad FIFO reset handshake that the first one starts. After
+  // the last reset ends, the quad's ports must take records from the twentieth rising tap edge.
+  localparam int RACE_LEAD_SLOTS = 100;
+  localparam int RACE_SLOTS = 1200;
+  localparam realtime RACE_PULSE_NS = 20.0;
+  localparam realtime RACE_STEP_NS = 0.25;
+  localparam realtime RACE_CORE_FIRST_NS = 0.5;
+  localparam realtime RACE_CORE_LAST_NS = 6.5;
+  localparam realtime RACE_TAP_FIRST_NS = 8.5;
+  localparam realtime RACE_TAP_LAST_NS = 14.5;
+  localparam int RACE_TIMEOUT = 10;
+  localparam int RACE_WATCHDOG_US = 1000;
+
+  int race_points;
+  int race_failures;
+  logic [31:0] race_match [PORTS];
+  logic [31:0] race_overflow [PORTS];
+
+  // Rising edges of the tap clocks
+  realtime tap_rise_time [2];
+
+  always @(posedge tap_a_clk) begin
+    tap_rise_time[0] = $realtime;
+  end
+
+  always @(posedge tap_b_clk) begin
+    tap_rise_time[1] = $realtime;
+  end
+
+  task automatic drive_tap_reset(input int quad, input logic value);
+    if (quad == 0) begin
+      tap_a_rst_n = value;
+    end else begin
+      tap_b_rst_n = value;
+    end
+  endtask
+
+  function automatic bit captured_in(input realtime captured, input realtime window_start, input realtime window_end);
+    return captured >= window_start && captured < window_end;
+  endfunction
+
+  // Run traffic on every port through two resets a gap apart, then check the two us after them
+  task automatic race_point(input bit core_first, input int quad, input realtime gap);
+    logic [31:0] match_after [PORTS];
+    logic [31:0] overflow_after [PORTS];
+    logic [31:0] status;
+    realtime first_start;
+    realtime first_end;
+    realtime second_start;
+    realtime second_end;
+    realtime write_start;
+    realtime settled [2];
+    realtime captured;
+    realtime partner_captured;
+    string label;
+    int pairs [PORTS];
+    int required;
+    int unpaired;
+    int source;
+    int partner;
+    int failures_before;
+    failures_before = failures;
+    label = $sformatf("tap_%s reset %0.2f ns after a %s reset ended", quad == 0 ? "a" : "b", gap, core_first ? "core" : "tap");
+
+    // Start fresh traffic on the running time base
+    for (int port = 0; port < PORTS; port++) begin
+      stim_count[port] = 0;
+      next_index[port] = 0;
+    end
+    phase_pairs_seen[0] = 0;
+    add_reset_traffic(0, 32'(2 * (port_cycle[0] + 16)), RACE_SLOTS, 0);
+    start_phase(0);
+    wait_slot(0, 0, RACE_LEAD_SLOTS);
+
+    // Apply both resets from the same hclk phase at every point
+    @(posedge hclk);
+    #0.5;
+    first_start = $realtime;
+    if (core_first) begin
+      core_rst_n = 1'b0;
+    end else begin
+      drive_tap_reset(quad, 1'b0);
+    end
+    #(RACE_PULSE_NS);
+    if (core_first) begin
+      core_rst_n = 1'b1;
+    end else begin
+      drive_tap_reset(quad, 1'b1);
+    end
+    first_end = $realtime;
+    #(gap);
+    drive_tap_reset(quad, 1'b0);
+    second_start = $realtime;
+    #(RACE_PULSE_NS);
+    drive_tap_reset(quad, 1'b1);
+    second_end = $realtime;
+
+    // Count the twentieth rising edge from the last edge before the release, since the tap period is fixed
+    settled[quad] = tap_rise_time[quad] + 40.0;
+    settled[1 - quad] = 0.0;
+
+    // Enable the ports again after a core reset, which also cleared the counters
+    write_start = first_start;
+    if (core_first) begin
+      repeat (12) begin
+        @(posedge hclk);
+      end
+      #1.0;
+      write_start = $realtime;
+      reg_write(ADDR_CONTROL, 32'h0000_0FFF);
+      for (int side = 0; side < 2; side++) begin
+        if (settled[side] < $realtime + 18.0) begin
+          settled[side] = $realtime + 18.0;
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        race_match[port] = 32'd0;
+        race_overflow[port] = 32'd0;
+      end
+    end
+    wait_phase_sent(0, 20);
+    drain(0, 300, 20);
+
+    // Check the pairs against the capture times
+    required = 0;
+    unpaired = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      pairs[port] = 0;
+      for (int index = 0; index < stim_count[port]; index++) begin
+        captured = stim_captured[port][index];
+        if (!is_request(stim_header[port][index]) || captured < 0.0) begin
+          continue;
+        end
+        if (stim_paired[port][index]) begin
+          if (!core_first || captured >= first_start) begin
+            pairs[port]++;
+          end
+          if (core_first && captured_in(captured, first_start, write_start)) begin
+            fail($sformatf("%s: port %0d paired a request captured at %0.1f ns, before the ports were enabled",
+                           label, port, captured));
+          end
+          if (port / 4 == quad && (captured_in(captured, second_start, second_end)
+                                   || (!core_first && captured_in(captured, first_start, first_end)))) begin
+            fail($sformatf("%s: port %0d paired a request captured during a reset, at %0.1f ns", label, port,
+                           captured));
+          end
+        end
+
+        // A copy pairs when it and its request were both captured once their ports take records
+        if (port >= 4 && stim_origin[port][index] >= 0 && captured >= settled[1]) begin
+          source = stim_origin[port][index] / TRANSFERS;
+          partner = stim_origin[port][index] % TRANSFERS;
+          partner_captured = stim_captured[source][partner];
+          if (partner_captured >= settled[0]) begin
+            required++;
+            if (!stim_paired[port][index]) begin
+              unpaired++;
+            end
+          end
+        end
+      end
+    end
+
+    // Check the counters and STATUS
+    for (int port = 0; port < PORTS; port++) begin
+      match_after[port] = race_match[port];
+      if (port >= 4) begin
+        reg_read(counter_address(0, port), match_after[port]);
+      end
+      reg_read(counter_address(3, port), overflow_after[port]);
+    end
+    reg_read(ADDR_STATUS, status);
+    $display("[%0t] %s: %0d pairs, %0d of %0d required, MATCH moved %0d %0d %0d %0d, STATUS %08x", $time, label,
+             phase_pairs_seen[0], required - unpaired, required, match_after[4] - race_match[4],
+             match_after[5] - race_match[5], match_after[6] - race_match[6], match_after[7] - race_match[7], status);
+    if (unpaired != 0 || required == 0) begin
+      fail($sformatf("%s: %0d of %0d copies taken after the reset did not pair", label, unpaired, required));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (port >= 4 && (match_after[port] == race_match[port]
+                        || match_after[port] - race_match[port] != 32'(pairs[port]))) begin
+        fail($sformatf("%s: MATCH[%0d] moved by %0d for %0d pairs", label, port, match_after[port] - race_match[port],
+                       pairs[port]));
+      end
+      if (overflow_after[port] != race_overflow[port]) begin
+        fail($sformatf("%s: OVERFLOW[%0d] moved by %0d", label, port, overflow_after[port] - race_overflow[port]));
+      end
+      race_match[port] = match_after[port];
+      race_overflow[port] = overflow_after[port];
+    end
+    if (status != 32'd0) begin
+      fail($sformatf("%s: STATUS %08x", label, status));
+    end
+    race_points++;
+    if (failures != failures_before) begin
+      race_failures++;
+    end
+  endtask
+
+  task automatic run_reset_race();
+    watchdog_us = RACE_WATCHDOG_US;
+    watchdog_end = $realtime + real'(watchdog_us) * 1000.0;
+    race_points = 0;
+    race_failures = 0;
+    current_phase = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      race_match[port] = 32'd0;
+      race_overflow[port] = 32'd0;
+    end
+    reg_write(ADDR_CONTROL, 32'h0000_0FFF);
+
+    // Sweep a core reset, then a tap reset of each quad
+    for (int quad = 0; quad < 2; quad++) begin
+      for (realtime gap = RACE_CORE_FIRST_NS; gap <= RACE_CORE_LAST_NS + 0.001; gap += RACE_STEP_NS) begin
+        race_point(1'b1, quad, gap);
+      end
+    end
+
+    // Sweep a tap reset, then another of the same quad
+    // A short timeout ages out the requests whose copies a reset of quad B lost, before their sets come round again.
+    reg_write(ADDR_TIMEOUT, 32'(RACE_TIMEOUT));
+    for (int quad = 0; quad < 2; quad++) begin
+      for (realtime gap = RACE_TAP_FIRST_NS; gap <= RACE_TAP_LAST_NS + 0.001; gap += RACE_STEP_NS) begin
+        race_point(1'b0, quad, gap);
+      end
+    end
+    $display("[%0t] %0d reset races, %0d failed", $time, race_points, race_failures);
+  endtask
+
   // Test state, cleared before each test of a run
   task automatic clear_test_state();
     phase_count = 0;
@@ -2003,6 +2234,7 @@ module txc_tb;
     exact_mismatches = 0;
     ambiguous_pairs = 0;
     last_pair_cycle = 0;
+    traffic_keys = 0;
     for (int phase = 0; phase < PHASES; phase++) begin
       phase_started[phase] = 1'b0;
       phase_pairs_seen[phase] = 0;
@@ -2046,6 +2278,7 @@ module txc_tb;
       "registers": run_registers();
       "enable": run_enable();
       "long_stall": run_long_stall();
+      "reset_race": run_reset_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
