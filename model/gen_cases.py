@@ -618,12 +618,17 @@ class Sweep:
     def stamp(self, slot):
         return (self.marker_stamp + 2 * (slot - self.marker_slot)) & MASK32
 
-    def round(self, ports, keys, lookups=None):
-        """One transfer per set, on two ports in turn, from a list of headers indexed by set."""
+    def round(self, ports, keys, lookups=None, parity=None):
+        """One transfer per set, on two ports in turn, from a list of headers indexed by set.
+
+        With parity given, only the even (0) or the odd (1) sets take part."""
         self.rounds += 1
         start = self.slot
         transfers = []
         for index in range(model.SETS):
+            if parity is not None and index % 2 != parity:
+                transfers.append(None)
+                continue
             slot = start + 2 * index
             origin = lookups[index] if lookups is not None else None
             transfers.append(self.phase.send(ports[index % 2], slot, keys[index], timestamp=self.stamp(slot),
@@ -645,7 +650,7 @@ def sweep_keys(role):
 
 def sweep_phases(case):
     """Every set through pairing, drop, eviction, loss mark and aging, each rule of the table once per set."""
-    keys = {name: sweep_keys(role) for role, name in enumerate("KJLMNPQRST", start=1)}
+    keys = {name: sweep_keys(role) for role, name in enumerate("KJLMNPQRSTUVW", start=1)}
 
     # Double insert, older pairs, drop and eviction, loss mark flags an insert
     phase = case.phase(0x0200_0000, writes=[control(0xFF, 0x55), timeout(SWEEP_EXPONENT)])
@@ -706,6 +711,21 @@ def sweep_phases(case):
     sweep.mark(phase.base)
     sweep.round((1, 3), keys["K"], lookups=marked)
     sweep.round((5, 7), keys["J"], lookups=other)
+    sweep.end()
+
+    # Keep each set's order bit to itself: the even sets turn theirs over while the odd sets hold two live
+    # entries, and an insert into a full odd set must then evict its own older entry
+    phase = case.phase(0x0600_0000, writes=[timeout(SWEEP_EXPONENT)])
+    sweep = Sweep(phase, phase.base)
+    sweep.enter(0)
+    older = sweep.round((0, 2), keys["U"])
+    newer = sweep.round((4, 6), keys["V"])
+    sweep.round((1, 3), keys["U"], lookups=older, parity=0)
+    sweep.round((0, 2), keys["W"], parity=0)
+    sweep.enter(1)
+    sweep.round((0, 2), keys["W"], parity=1)
+    sweep.round((5, 7), keys["V"], lookups=newer, parity=1)
+    sweep.round((1, 3), keys["U"], parity=1)
     sweep.end()
 
 

@@ -8,10 +8,10 @@ module txc_tb;
 
   localparam int PORTS = 8;
   localparam int TRANSFERS = 2048;
-  localparam int STIM_LINES = 8192;
+  localparam int STIM_LINES = 16384;
   localparam int REG_LINES = 512;
   localparam int PAIR_LINES = 4096;
-  localparam int PHASES = 8;
+  localparam int PHASES = 10;
 
   localparam logic [1:0] FILL_ADVANCE = 2'd0;
   localparam logic [1:0] FILL_HOLD = 2'd1;
