@@ -1957,8 +1957,8 @@ module txc_tb;
     reg_read(counter_address(0, 1), paired);
     reg_read(counter_address(1, 1), missed);
     reg_read(ADDR_STATUS, value);
-    $display("[%0t] phase 0: %0d of %0d stalled copies paired, %0d missed, ORDER_ERROR %0b", $time, paired, lookups,
-             missed, value[0]);
+    $display("[%0t] phase 0: %0d of %0d stalled copies paired, %0d missed, STATUS %08x", $time, paired, lookups,
+             missed, value);
     if (paired + missed != 32'(lookups) || paired != 32'(phase_pairs_seen[0])) begin
       fail($sformatf("MATCH[1] %0d and MISS[1] %0d after the stall, for %0d copies and %0d pairs", paired, missed,
                      lookups, phase_pairs_seen[0]));
