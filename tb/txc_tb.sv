@@ -2043,6 +2043,7 @@ module txc_tb;
     realtime settled [2];
     realtime captured;
     realtime partner_captured;
+    string first_reset;
     string label;
     int pairs [PORTS];
     int required;
@@ -2051,7 +2052,11 @@ module txc_tb;
     int partner;
     int failures_before;
     failures_before = failures;
-    label = $sformatf("tap_%s reset %0.2f ns after a %s reset ended", quad == 0 ? "a" : "b", gap, core_first ? "core" : "tap");
+    first_reset = "tap";
+    if (core_first) begin
+      first_reset = "core";
+    end
+    label = $sformatf("tap_%s reset %0.2f ns after a %s reset ended", quad == 0 ? "a" : "b", gap, first_reset);
 
     // Start fresh traffic on the running time base
     for (int port = 0; port < PORTS; port++) begin
