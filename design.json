@@ -94,10 +94,10 @@
       "+test=half_share",
       "+test=stall",
       "+test=core_reset",
-      "+test=tap_reset",
+      "+test=tap_reset,reset_race",
       "+test=hclk_reset",
       "+test=clock_stop",
-      "+test=wrap",
+      "+test=wrap,long_stall",
       "+test=registers",
       "+test=enable"
     ]
