@@ -7,8 +7,9 @@ through it, recomputed its budgets and reported only faults that they could
 show, which gave findings R1 to R13. A second review of the plan gave C1 to
 C5. Every fix is part of the design plan and the interface specification.
 
-The last column names the bench run (``+test=NAME`` of the top-level
-testbench) or the flow run that covers each finding. The results of the flow
+The last column names the bench test (``+test=NAME`` of the top-level
+testbench, which also takes a list such as ``+test=wrap,long_stall`` and
+runs each test from a full reset) or the flow run that covers each finding. The results of the flow
 runs are recorded in ``runs/``.
 
 Findings

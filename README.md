@@ -154,7 +154,7 @@ line.
 | `rtl/` | the RTL, one module per file, with wrappers for the memories, clock gates, clock muxes and synchronizers |
 | `sim/` | simulation models of the two memory macros, the table way's with a check of its enables |
 | `model/` | the reference model and the generator of `tests/cases/` |
-| `tb/` | the self-checking testbench (twelve runs), the gate-level bench of the scan shift and four-state checks, the latency bench, and the list of open items (`pending`) |
+| `tb/` | the self-checking testbench (fourteen tests in twelve runs), the gate-level bench of the scan shift and four-state checks, the latency bench, and the list of open items (`pending`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one Tcl script per flow stage, with the make rules of each group of stages, and in `flow/levels/` the outline and floorplan figures of each level |
 | `scripts/` | the project's own checks |
