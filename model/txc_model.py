@@ -352,7 +352,7 @@ class Table:
 
 # Merge
 
-REFERENCE_LAG = 1 << 20
+REFERENCE_STEP = 1 << 20
 
 
 def distance(stamp, reference):
@@ -363,9 +363,9 @@ def distance(stamp, reference):
 class MergeState:
     """The last timestamps that left the merge since a core reset.
 
-    The reference trails a merged record by 2^20 ns and is zero until that record exists. A decision takes it
-    from the record decided two decisions before, or from the one just before once the merge has waited a
-    cycle, so the generator runs every case both ways."""
+    The reference is the multiple of 2^20 ns that lies 2^20 to 2^21 ns before a merged record, and zero until
+    that record exists. A decision takes it from the record decided two decisions before, or from the one just
+    before once the merge has waited a cycle, so the generator runs every case both ways."""
 
     def __init__(self, behind=2):
         self.behind = behind
@@ -374,7 +374,7 @@ class MergeState:
     def reference(self):
         if len(self.emitted) < self.behind:
             return 0
-        return (self.emitted[-self.behind] - REFERENCE_LAG) & MASK32
+        return ((self.emitted[-self.behind] & ~(REFERENCE_STEP - 1)) - REFERENCE_STEP) & MASK32
 
     def previous(self):
         return self.emitted[-1] if self.emitted else None

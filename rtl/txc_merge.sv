@@ -20,7 +20,6 @@ module txc_merge #(
 );
 
   localparam int PORTS = txc_pkg::PORTS;
-  localparam logic [31:0] REFERENCE_LAG = 32'h0010_0000;
 
   logic [PORTS-1:0][PORTS-1:0] leaves_first;
   logic [PORTS-1:0] far;
@@ -38,19 +37,20 @@ module txc_merge #(
   txc_pkg::record_t [PORTS*PREFETCH_DEPTH-1:0] picked_terms;
   txc_pkg::record_t picked_record;
   logic [31:0] previous_timestamp;
-  logic [31:0] reference;
+  logic [31:20] reference;
   logic emitted_before;
   logic check_order;
   logic signed [31:0] order_difference;
 
-  // Order the heads by their distance after a reference 2^20 ns behind the
-  // merged records. A signed difference between heads alone would let fresh
-  // heads more than 2^31 ns ahead shut out an old head after a long stall.
-  // A head at a distance of 2^31 or more is far and leaves after every near one.
+  // Order the heads by their distance after a reference 2^20 to 2^21 ns
+  // behind the merged records. A signed difference between heads alone would
+  // let fresh heads more than 2^31 ns ahead shut out an old head after a long
+  // stall. A head at a distance of 2^31 or more is far and leaves after every
+  // near one. The reference is a multiple of 2^20 ns, so bits 31:20 decide.
   for (genvar port = 0; port < PORTS; port++) begin : g_far
-    logic [31:0] distance;
+    logic [31:20] distance;
 
-    assign distance = head_timestamp[port] - reference;
+    assign distance = head_timestamp[port][31:20] - reference;
     assign far[port] = distance[31];
   end
 
@@ -149,7 +149,7 @@ module txc_merge #(
     if (!core_reset_n) begin
       reference <= '0;
     end else if (pick_move) begin
-      reference <= picked_record.timestamp - REFERENCE_LAG;
+      reference <= picked_record.timestamp[31:20] - 1'b1;
     end
   end
 
