@@ -107,10 +107,10 @@ Findings
        starve for 1.3 s.
      - medium
      - The merge orders heads by their distance after a reference that
-       trails the merged records by 2^20 ns, and a head 2^31 ns or more
-       past it leaves after every nearer head. The records that waited
+       trails the merged records by 2^20 to 2^21 ns, and a head 2^31 ns or
+       more past it leaves after every nearer head. The records that waited
        through a stall of any length leave first, except after a stall
-       within about 2^20 ns below a multiple of 2^32 ns. ORDER_ERROR is set
+       within about 2^21 ns below a multiple of 2^32 ns. ORDER_ERROR is set
        when a record leaves older than the one before it.
      - bench runs test=wrap, test=long_stall
    * - R10

@@ -319,29 +319,29 @@ Merge order
 -----------
 
 The merge orders its heads by their distance after a reference R, which
-trails the merged records by 2^20 ns. A head's distance is its timestamp
+trails the merged records by 2^20 to 2^21 ns. A head's distance is its timestamp
 minus R, modulo 2^32. Of the heads of the ports in the merge, the one with
 the smallest distance leaves first, and heads at equal distance leave in
 port order.
 
 R is 0 after a core reset. A record that the merge chooses passes to the
 merge's output register in the next core cycle, or later while the table's
-input queue is full, and R then becomes that record's timestamp minus 2^20 ns,
-modulo 2^32. A choice made in the cycle of such a pass still uses the R from
+input queue is full, and R then becomes that record's timestamp rounded down
+to a multiple of 2^20 ns, minus 2^20 ns, modulo 2^32. A choice made in the cycle of such a pass still uses the R from
 before it, so while the merge chooses a record in every cycle, R belongs to
 the last record but one.
 
 The order has these effects:
 
-* In normal traffic every head lies less than 2^31 - 2^20 ns after R, so
+* In normal traffic every head lies less than 2^31 - 2^21 ns after R, so
   records leave in timestamp order, also across the wrap at 2^32 ns.
-* A head up to about 2^20 ns (1.05 ms) behind the merged stream still leaves
-  first. It is then older than the record before it, which sets
+* A head up to 2^20 ns (1.05 ms) behind the merged stream still leaves
+  first, and so does one up to 2^21 ns behind, depending on R. It is then older than the record before it, which sets
   ORDER_ERROR. A head further behind counts as far ahead and leaves after
   every nearer head.
 * After a north stall (pair_ready low) of any length, no port is shut out of
   the merge. Heads captured before the stall leave before records captured
-  after it, unless the stall's length lies within about 2^20 ns, plus the
+  after it, unless the stall's length lies within about 2^21 ns, plus the
   age spread of the waiting records (a few hundred ns), below a multiple of
   2^32 ns (4.295 s). In that band fresh records can leave ahead of waiting
   ones for up to about that time.

@@ -239,10 +239,12 @@ Merge
 The merge emits a record once every port that takes part holds a head. A port
 takes part while it is enabled in both clock domains, out of reset, and its
 quad's clock runs. The heads are ordered by their distance after a reference
-R, a register that trails the merged records by 2^20 ns. A core reset clears
-R, and each record that enters the merge's output register loads R with its
-timestamp minus 2^20, modulo 2^32. A head whose distance (its timestamp minus
-R) is 2^31 or more is far, and the others are near.
+R, a register that trails the merged records by 2^20 to 2^21 ns. A core
+reset clears R, and each record that enters the merge's output register loads
+R with its timestamp rounded down to a multiple of 2^20, minus 2^20, modulo
+2^32. R therefore needs only bits 31:20, and each head's distance (its
+timestamp minus R) only a 12-bit difference. A head whose distance is 2^31 or
+more is far, and the others are near.
 
 All 28 pairs of heads are compared at once. Two heads that are both near or
 both far are ordered by the signed 32-bit difference of their timestamps,
@@ -258,13 +260,13 @@ from that prefetch slot into its output register in the next cycle, so the
 freed once the output register has taken its record.
 
 In normal traffic every head is near, so records leave in timestamp order
-across the wrap of the timestamps at 2^32 ns. The lag of 2^20 ns keeps a head
+across the wrap of the timestamps at 2^32 ns. The lag of R keeps a head
 that trails the stream slightly, such as that of a port that joins late,
 near, so that it leaves first. A north stall of any length shuts no port
 out. The records that waited through it are near, and a record captured
-after it is newer or, once the stall reaches 2^31 - 2^20 ns, far, so the
+after it is newer or, once the stall reaches about 2^31 ns, far, so the
 waiting records leave first. Only a stall whose length lies within about
-2^20 ns below a multiple of 2^32 ns lets fresh records pass waiting ones for
+2^21 ns below a multiple of 2^32 ns lets fresh records pass waiting ones for
 a while. ORDER_ERROR judges each record by its signed difference from the one
 before, so a stall whose length modulo 2^32 ns lies between 2^31 and 2^32 ns
 sets it although the order was kept. The exact rule and its limits are given
