@@ -109,9 +109,9 @@ The capture ports have no backpressure. Each port may send one transfer in
 every four tap cycles, and an enabled port that is idle should send a null
 every fourth tap cycle, or the merge waits for it and the other ports can
 overflow. How far one port's records may trail another's on arrival is
-limited in the interface specification (Capture ports). pair_valid never depends on pair_ready in the same cycle, and the
-block never drops a pair, so the trace writer may hold pair_ready low for as
-long as it needs. While it does, the block stalls and its FIFOs fill, and
+limited in the interface specification (Capture ports). pair_valid never
+depends on pair_ready in the same cycle, and the block never drops a pair, so
+the trace writer may hold pair_ready low for as long as it needs. While it does, the block stalls and its FIFOs fill, and
 once they are full they drop and count records at the capture ports. The
 order of the records after a long stall is given in the interface
 specification (Merge order).
