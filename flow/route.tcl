@@ -59,6 +59,27 @@ set setup_margin 10
 set start [clock seconds]
 set summary [open [file join $reports_dir ${step}_route.rpt] w]
 
+# Ten rounds leave a few dozen congested gcells for the detailed router. Fifty took an hour
+# and then started again with the clock nets' rules removed.
+set congestion_iterations 10
+if {[info exists ::env(CONGESTION_ITERATIONS)]} {
+  set congestion_iterations $::env(CONGESTION_ITERATIONS)
+}
+
+# End an incremental global route
+# The router's edge usage can wrap below zero in an incremental reroute (GRT-0228 or
+# GRT-0229 with a usage near 65535), as on txc_compact in r56. Every net is then routed
+# again, as in the first global route.
+proc end_incremental_route {args} {
+  if {[catch {global_route -end_incremental {*}$args} message]} {
+    if {![regexp {GRT-022[89]} $message]} {
+      error $message
+    }
+    puts "incremental global route failed ($message), routing every net again"
+    global_route -congestion_iterations $::congestion_iterations -allow_congestion {*}$args
+  }
+}
+
 if {$step eq "global"} {
   # Give far registers of slow clock nets a buffer of their own (isolate_far_clock_sinks)
   # Sign-off bars a clock-pin slew over 60 ps at TT. The placement estimate, with clock wires
@@ -80,12 +101,6 @@ if {$step eq "global"} {
   # Route globally
   set congestion_file [file join $reports_dir congestion.rpt]
   file delete -force $congestion_file
-  # Ten rounds leave a few dozen congested gcells for the detailed router. Fifty took an hour
-  # and then started again with the clock nets' rules removed.
-  set congestion_iterations 10
-  if {[info exists ::env(CONGESTION_ITERATIONS)]} {
-    set congestion_iterations $::env(CONGESTION_ITERATIONS)
-  }
   global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $congestion_file
   set overflow_cells 0
@@ -146,7 +161,7 @@ if {$step eq "global"} {
       $hold_margin [llength $macro_pins] $macro_hold_allowance]
 
     legalize_placement 0
-    global_route -end_incremental -verbose -congestion_report_file $congestion_file
+    end_incremental_route -verbose -congestion_report_file $congestion_file
     estimate_parasitics -global_routing
     puts $summary [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" \
       [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -184,7 +199,7 @@ if {$step eq "global"} {
   }
   unset_clock_uncertainty -hold $macro_pins
   legalize_placement 0
-  global_route -end_incremental -allow_congestion -verbose
+  end_incremental_route -allow_congestion -verbose
   estimate_parasitics -global_routing
   puts $summary [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
