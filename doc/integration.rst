@@ -19,6 +19,9 @@ the sign-off command on its database, and are marked with that run
 (``runs/r32_release.rst``). The flow, RTL and constraints of ``42675dd``
 are those of ``48cb46a``. The sign-off command passed on r32 and every one
 of the project's own checks passed, so the block is signed off by r32.
+Release 1.3 builds the block from mended RTL with the same ports, outline
+and budgets. Its layout figures are not yet measured (see the release
+notes).
 
 Connections
 -----------

@@ -11,7 +11,10 @@ the design plan.
 It covers releases 1.0 and 1.1. They have the same ports, timing and
 behaviour, except for two register fields that release 1.1 adds or changes:
 CONTROL[16] COUNTER_CLEAR and the value of ID (see Release 1.1 below). Where
-a statement names no release, it holds for both.
+a statement names no release, it holds for both. The merge order and the
+FIFO reset handshake are those of release 1.3, which builds both from mended
+RTL. The databases first handed off as releases 1.0 to 1.2 differ there, as
+the release notes describe.
 
 Ports
 -----

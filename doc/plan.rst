@@ -754,10 +754,10 @@ the state flops read with the address, the narrow aging state, the facing
 macros and SLVT cells on this path only.
 
 The merge loop runs from the head timestamp registers through one
-comparator, the AND of seven results and the pop of the winning buffer, in
-about 740 ps at SS. A
-tree of comparators would put three 32-bit compares in series and need about
-1.5 ns.
+comparator and the near or far select, the AND of seven results and the pop
+of the winning buffer, in about 740 ps at SS. The 12-bit near and far
+differences run beside the 32-bit comparators and add one select. A tree of
+comparators would put three 32-bit compares in series and need about 1.5 ns.
 
 Each FIFO holds 32 records. The pointers cross in two flops each way, a round
 trip of a few nanoseconds, which is well under the 8 ns between a port's

@@ -19,8 +19,82 @@ r38, the release run of 1.1, built 1.0 again from an empty build folder
 with the same final DEF, sign-off figures and own check results. Release
 1.1 is a functional ECO on the 1.0 database. Release 1.2 is the compact
 derivative ``txc_compact``, which implements release 1.1 in the smaller
-outline of the analyzer's second floorplan. The newest release is described
+outline of the analyzer's second floorplan. Release 1.3 mends two faults of
+the RTL of all three and builds them again. The newest release is described
 first.
+
+Release 1.3
+-----------
+
+Release 1.3 mends two faults that lose data on legal input. Both are in the
+RTL of releases 1.0, 1.1 and 1.2, so every database handed off before this
+release has them. Release 1.3 builds the same three levels from the mended
+RTL: the block ``txc`` with release 1.0's function, the functional ECO
+``txc_eco1`` with release 1.1's, and the compact derivative
+``txc_compact``. Ports, registers, IDs, outlines and budgets are unchanged.
+
+- Merge after a long north stall. Each pair of heads was decided by the
+  signed difference of their timestamps alone. After pair_ready had been
+  held low for more than 2^31 ns, a port whose head predated the stall lost
+  every compare to fresh heads of the other ports, for up to 2^31 ns more,
+  and dropped every record it captured in that time. The merge now orders
+  its heads by their distance after a reference that trails the merged
+  records by 2^20 to 2^21 ns, which is a total order, so the cycle breaker
+  for heads spanning 2^31 ns is gone. The rule, the stall lengths that it
+  does not cover and the effect on ORDER_ERROR are in the interface
+  specification (Merge order).
+- FIFO reset handshake. A tap reset that started while the tap side was
+  acknowledging a hold (for example 2.5 to 4.5 ns after core_rst_n rose, or a
+  second tap reset 10.5 to 12.5 ns after the first ended) sent the tap side
+  back to its hold while the core side ran on. The quad wrote nothing, not
+  even nulls, and the merge stopped for all eight ports until the next reset.
+  The core side now leaves its hold only on an acknowledge seen after the
+  latest tap reset and returns to it whenever that reset is asserted.
+
+The bench has two new tests, ``long_stall`` (a stall of 2^31 + 2^20 ns with
+a port whose head predates it) and ``reset_race`` (100 points: a core reset
+then a tap reset, and a tap reset then another, with the second swept in
+0.25 ns steps across the handshake on both quads), and ``wrap`` now tests
+heads that span more than 2^31 ns as near and far. Both new tests fail on
+the RTL of release 1.2 (28 of 100 reset points failed, and OVERFLOW[0]
+read 9 10 us after the 40 requests began) and pass on the mended RTL. The sign-off
+command's lock, design, bench, coverage and mutants groups pass on the
+mended RTL (19 of 19 bench items, 99.6% of lines and branches, the two
+known surviving mutants below). To fit the limit of twelve bench runs, a
+run may now list tests, such as ``+test=wrap,long_stall``, each started
+from a full reset.
+
+Release 1.3 is **not signed off**. The first layout trial, r54
+(``runs/r54_mend_trial.rst``), filled 54.02% of the block's frozen core,
+over the floorplan's 53% within one point, and the reference was cut to
+bits 31:20, which gives 53.44%. Run r56 (``runs/r56_mend.rst``) takes
+that RTL through the block's and the derivative's flows. Before detailed
+routing the block's setup was +0.8 ps and the derivative's -16.8 ps, on
+global-route wires, and neither had reached the ECO stage or the sign-off
+command when this was written. The 1.1 ECO on the new block database has
+not been run. Until one run of each level gives SIGNOFF PASS with every own
+check passing, the signed-off databases are those of releases 1.0 to 1.2,
+which have the two faults.
+
+Known weaknesses of release 1.3, besides those of the earlier releases:
+
+- ORDER_ERROR still judges each record by its signed difference from the
+  one before. After a stall whose length modulo 2^32 ns lies between 2^31
+  and 2^32 ns, the first record captured after it sets ORDER_ERROR although
+  the order was kept.
+- A stall whose length lies within about 2^21 ns below a multiple of 2^32 ns
+  lets fresh records leave ahead of waiting ones, and a head more than 2^21
+  ns behind the merged stream waits as if far ahead. No test covers either
+  band.
+- After a stall longer than the timeout, the jump in stream time ends the
+  table's entries under operations still queued, so up to about eight
+  queued copies miss (one in ``long_stall``), as the aging rule allows.
+- ``long_stall`` checks its stall phase against the stimulus, not the
+  model (every stalled copy counts once as a pair or a miss), and jumps the
+  time base instead of waiting 2.1 s. ``reset_race`` sweeps only the second
+  reset's phase, with the first always 0.5 ns after an hclk edge. The
+  model's reference is checked at one and two records back, not at
+  mixtures of the two.
 
 Release 1.2
 -----------

@@ -2,12 +2,16 @@ History of the runs
 ===================
 
 The RTL was frozen at commit ``47ce3b7``, with the outline that it gives
-(170.640 x 142.290 um) fixed in ``flow/plan.tcl``. It has changed twice
-since, each time with a reason. Commit ``3cf7b6d`` registers the table's
+(170.640 x 142.290 um) fixed in ``flow/plan.tcl``. It has changed three
+times since, each time with a reason. Commit ``3cf7b6d`` registers the table's
 set-state read in each group of 16 sets, because of run r07's timing
 (``doc/design_review.rst``, F3). Commit ``b0d994d`` counts the AHB slave's
 refusal mark only while hresetn is high, because of the gate-level runs of
-r12.
+r12. Commits ``7fe9d98`` and ``dac0278`` mend two faults that lose data on
+legal input, the merge order after a north stall of more than 2^31 ns and
+the quad FIFO reset handshake, which the bench tests ``long_stall`` and
+``reset_race`` show, and ``c390e05`` cuts the mend's merge reference to its
+bits 31:20 because of r54's floorplan check (release 1.3).
 
 Sign-off runs
 -------------

@@ -255,6 +255,42 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r57 (CI)
+     - d5fbab7
+     - CI with the derivative's placement beside r56: 7 passed, 0 failed
+     - not reported
+     - 0
+     - not reported
+     - not run
+     - not run
+     - not kept
+   * - r56 (``r56_mend.rst``)
+     - c390e05 to the shift hold repair, d5fbab7 from global routing (clean clone, empty build folder)
+     - txc and txc_compact in detailed routing when recorded; ECO stage, sign-off and the 1.1 ECO not reached
+     - txc +0.8, txc_compact -16.8 after the global-route repair (SS, TT and FF, global-route wires)
+     - 0
+     - txc +5.5, txc_compact +8.7
+     - 0 congested gcells
+     - not reached
+     - not kept
+   * - r55 (``r54_mend_trial.rst``)
+     - 0b644a5 (copy of r54's derivative build folder)
+     - the derivative's detailed routing, stopped in its first round with the RTL change that followed r54
+     - as r54
+     - as r54
+     - as r54
+     - 0 congested gcells
+     - not kept
+     - not kept
+   * - r54 (``r54_mend_trial.rst``)
+     - dac0278 (clean clone, empty build folder)
+     - txc to detailed routing, stopped in its third round; txc_compact to global routing; the block's netlist fills 54.02% of its core, over 53% +- 1
+     - txc +1.1, txc_compact -7.5 after the global-route repair
+     - 0
+     - txc +7.5, txc_compact +7.5
+     - 0 congested gcells
+     - not kept
+     - not kept
    * - r53 (CI)
      - 5c2d7e0
      - CI with the derivative's placement beside r52's first steps: 7 passed, 0 failed
@@ -550,6 +586,16 @@ of one commit shows it. r51 is the CI run of
 commit ``012962c`` from a clean clone with an empty HOME (``bash
 .ci/run``): 7 passed, 0 failed, in 18 minutes 54 seconds beside r47 and
 r50, the derivative's placement (``compact-ci``, 17 minutes 44 seconds) included.
+
+r54 and r55 (``r54_mend_trial.rst``) took the mended RTL to detailed
+routing and showed the block's netlist over the floorplan's utilization, so
+the merge reference was cut to its bits 31:20. r56 (``r56_mend.rst``) takes
+that RTL through the block's and the derivative's flows, with a fallback in
+the global-route stage for a router fault that stopped the derivative there.
+It had not reached the ECO stage of either level when it was recorded. r57 is the CI run of commit ``d5fbab7`` from a clean
+clone with an empty HOME (``bash .ci/run``): 7 passed, 0 failed, in 63
+minutes beside r56, the derivative's placement (``compact-ci``, 61
+minutes) included.
 
 r52 (``r52_release12.rst``) is the release run ``make signoff
 THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` of commit ``5c2d7e0``

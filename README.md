@@ -24,6 +24,14 @@ floorplan, with the same flow scripts.
 | 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
 | 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` and the block's own checks, but not the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
+| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: the RTL passes the sign-off command's lock, design, bench, coverage and mutants groups; run r56 of this RTL had reached detailed routing of the block and the derivative when recorded; sign-off of every level is open | trial r54, `dac0278` (`runs/r54_mend_trial.rst`); r56, `c390e05` (`runs/r56_mend.rst`) |
+
+This commit's RTL, bench and scripts build release 1.3, which mends two
+faults that the RTL of releases 1.0 to 1.2 has: a port shut out of the
+merge after a north stall of more than 2^31 ns, and a quad deadlocked by a
+tap reset inside its FIFO reset handshake (`doc/release_notes.rst`,
+Release 1.3). The databases of releases 1.0 to 1.2 are built by checking
+out the commits above.
 
 The flow scripts are shared by the levels since commit `72c6ca4`. r52 is
 one `make signoff` of commit `5c2d7e0` from a clean clone with an empty
@@ -46,6 +54,9 @@ holds no row. The weaknesses of every release, and the limits that matter at chi
 release notes (`doc/release_notes.rst`). How to connect and time the block
 is in the integration guide (`doc/integration.rst`), and the history of the
 runs in `runs/history.rst`.
+
+The figures below are those of releases 1.0 and 1.2. Release 1.3 has no
+sign-off figures yet.
 
 | target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r52) |
 |---|---|---|---|
@@ -100,7 +111,8 @@ synthesizes the 1.1 RTL and, beside the steps above, places the compact
 derivative and runs its floorplan check and `signoff run --early`
 (`compact-ci`). `.ci/run` installs what is missing and calls it. A run from
 a clean checkout took 13 to 44 minutes in the recorded CI runs
-(`runs/history.rst`), and 20 minutes 45 seconds with the derivative (r42).
+(`runs/history.rst`), and 19 to 63 minutes with the derivative (r42 to r57,
+the longer ones beside a layout run).
 
 `make signoff` builds every level to GDS, runs the sign-off command on it,
 builds the hand-off views, and then runs the floorplan check and the
