@@ -68,11 +68,13 @@ Release 1.3 is **not signed off**. The first layout trial, r54
 (``runs/r54_mend_trial.rst``), filled 54.02% of the block's frozen core,
 over the floorplan's 53% within one point, and the reference was cut to
 bits 31:20, which gives 53.44%. Run r56 (``runs/r56_mend.rst``) takes
-that RTL through the block's and the derivative's flows. Before detailed
-routing the block's setup was +0.8 ps and the derivative's -16.8 ps, on
-global-route wires, and neither had reached the ECO stage or the sign-off
-command when this was written. The 1.1 ECO on the new block database has
-not been run. Until one run of each level gives SIGNOFF PASS with every own
+that RTL through the block's and the derivative's flows. The block reached
+its final database and GDS, but after its ECO stage func setup was -0.6 ps
+at two table clock gate enables and four slew, capacitance or fanout
+violations were left, on extracted routes. The derivative reached global
+routing with setup at -16.8 ps on global-route wires. The sign-off command
+and the own checks have not been run on either, and the 1.1 ECO on the new
+block database has not been run. Until one run of each level gives SIGNOFF PASS with every own
 check passing, the signed-off databases are those of releases 1.0 to 1.2,
 which have the two faults.
 

@@ -266,13 +266,13 @@ are placed standard cells with scan, taps and buffers.
      - not kept
    * - r56 (``r56_mend.rst``)
      - c390e05 to the shift hold repair, d5fbab7 from global routing (clean clone, empty build folder)
-     - txc and txc_compact in detailed routing when recorded; ECO stage, sign-off and the 1.1 ECO not reached
-     - txc +0.8, txc_compact -16.8 after the global-route repair (SS, TT and FF, global-route wires)
-     - 0
-     - txc +5.5, txc_compact +8.7
+     - txc to its final database and GDS, with setup -0.6 ps and 4 electrical violations after its ECO stage; txc_compact to global routing, its detailed route stopped in the first round; sign-off, own checks and the 1.1 ECO not run
+     - txc -0.6 after its ECO stage (SS, TT and FF, extracted); txc_compact -16.8 after the global-route repair
+     - txc -0.001, txc_compact -0.032
+     - txc +4.6, txc_compact +8.7
      - 0 congested gcells
-     - not reached
-     - not kept
+     - 0 router violations (txc)
+     - 10,472.6 (txc)
    * - r55 (``r54_mend_trial.rst``)
      - 0b644a5 (copy of r54's derivative build folder)
      - the derivative's detailed routing, stopped in its first round with the RTL change that followed r54
@@ -592,7 +592,8 @@ routing and showed the block's netlist over the floorplan's utilization, so
 the merge reference was cut to its bits 31:20. r56 (``r56_mend.rst``) takes
 that RTL through the block's and the derivative's flows, with a fallback in
 the global-route stage for a router fault that stopped the derivative there.
-It had not reached the ECO stage of either level when it was recorded. r57 is the CI run of commit ``d5fbab7`` from a clean
+The block reached GDS with setup 0.6 ps short and four electrical
+violations after its ECO stage. r57 is the CI run of commit ``d5fbab7`` from a clean
 clone with an empty HOME (``bash .ci/run``): 7 passed, 0 failed, in 63
 minutes beside r56, the derivative's placement (``compact-ci``, 61
 minutes) included.

@@ -9,9 +9,10 @@ with a copy of that build folder), from a clean clone with an empty build
 folder. The stages up to the shift hold repair ran at commit ``c390e05``;
 global routing and the later stages ran at ``d5fbab7``, whose only flow
 change is in the global-route stage, so the earlier stages' inputs are the
-same. When this record was written, both
-levels were in detailed routing, and the 1.1 ECO, the sign-off command and
-the own checks had not been run on either.
+same. The block reached its
+final database and GDS, and the derivative global routing. The sign-off
+command, the views, the own checks and the 1.1 ECO were not run on either
+level.
 
 The floorplan check passed 72 of 72 on both levels:
 
@@ -56,7 +57,7 @@ did not: its global-route figures at ``d5fbab7`` equal those at
      - -1.8 / +4.9 ps
      - +4.6 / +8.7 ps
      - +1.0 / +11.8 ps
-   * - after global-route repair, setup / hold WNS
+   * - after global-route repair, setup / hold WNS of all clocks
      - +8.8 / +9.4 ps
      - +0.8 / +5.5 ps
      - +4.6 / +4.4 ps
@@ -68,11 +69,52 @@ did not: its global-route figures at ``d5fbab7`` equal those at
      - 4.80%
 
 The derivative's worst path after its global-route repair runs from the
-core reset synchronizer through a chain of six placement buffers to a FIFO
-pointer synchronizer's first flop, where the hold repair had put a 129 ps
-delay cell (``hold10464``): -16.8 ps at SS. The ECO stage repairs small
-setup misses on the extracted routes, and whether this one closes there is
-not yet known.
+core reset synchronizer through a chain of six placement buffers to port
+4's write pointer synchronizer's first flop: -16.8 ps at SS. The hold
+repair had put a delay cell of 113 to 129 ps at SS (``hold10464``) after
+the NOR that joins the reset to the pointer bit, for the pointer's own
+crossing from tap_b_clk (two more delay cells stand before the NOR), so
+the reset path carries it too. The ECO stage repairs small setup misses on the
+extracted routes, and whether this one closes there is not yet known.
+
+The block's detailed route ended with 0 violations after 3,001 s. On its
+extracted routes before the ECO stage's repair, func setup was -3.2 ps
+(TNS -6.9 ps, 3 endpoints, all enables of one table group's clock gate
+copies, from ``u_back.u_table.apply_set[0]``) and hold +4.5 ps at SS, TT and
+FF, with no slew, capacitance or fanout violation; r52's block had +16.1 ps
+and 18 electrical violations there. Shift setup was +477.9 ps and hold
++4.5 ps. The func repair upsized three clock drivers and resized four
+cells, with no cell added, and changed nine nets, so the stage routes every
+signal net again.
+
+::
+
+  func  before setup WNS     -3.2 ps  TNS       -6.9 ps      3 endpoints  hold WNS      4.5 ps      0 endpoints
+  func  before 0 slew, capacitance and fanout violations
+  func  clock edges: 3 drivers upsized, 0 already the largest
+  func  repair: 0 cells added, 0 of them delay cells, 4 resized
+  shift repair: 13 cells added, 13 of them delay cells, 0 resized
+  detailed route: 0 violations, 0 nets without routes, 2919 s, 69795 nets routed again from their global routes
+  func  after  setup WNS     -0.6 ps  TNS       -1.1 ps      2 endpoints  hold WNS      4.6 ps      0 endpoints
+  func  after  4 slew, capacitance and fanout violations
+  after: hold buffers 4943, 504.4 um2, 4.82% of 10472.6 um2 standard-cell area (limit 8%)
+  shift after  setup WNS    479.5 ps  TNS        0.0 ps      0 endpoints  hold WNS      4.6 ps      0 endpoints
+
+After the reroute of the ECO stage (4,203 s in all) the block missed setup
+by 0.6 ps at two other enables of the same kind (group 1's gate copies 8
+and 9, from ``u_back.u_table.apply_valid``), and four slew, capacitance or
+fanout violations appeared that the stage's report does not itemize. The
+final stage then made the final database (68,381 logic cells, 10,472.6 um2,
+check_placement clean) and the GDS, whose picture is ``r56_layout.png``. These are the ECO stage's own figures
+on its extraction; the sign-off command, which would judge slack and
+electrical on its own, was not run. The table's clock gate enables are the
+paths that limited release 1.2's derivative before its ECO stage as well,
+so the merge change is not on the failing paths, but the stage's single
+repair round no longer leaves margin for its own reroute on this netlist.
+
+The derivative's detailed route ran niced beside the block's, and read
+21,486 violations after its first round. It was stopped there, because the
+two routes and the block's ECO stage together left 3 GB of 47 free.
 
 The CI run r57 of commit ``d5fbab7`` (clean clone, HOME emptied, ``bash
 .ci/run``) ran beside r56: 7 passed, 0 failed, in 63 minutes.

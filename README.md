@@ -24,7 +24,7 @@ floorplan, with the same flow scripts.
 | 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
 | 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` and the block's own checks, but not the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
-| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: the RTL passes the sign-off command's lock, design, bench, coverage and mutants groups; run r56 of this RTL had reached detailed routing of the block and the derivative when recorded; sign-off of every level is open | trial r54, `dac0278` (`runs/r54_mend_trial.rst`); r56, `c390e05` (`runs/r56_mend.rst`) |
+| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: the RTL passes the sign-off command's lock, design, bench, coverage and mutants groups; in run r56 the block reached its final database and GDS with func setup at -0.6 ps and four slew, capacitance or fanout violations after its ECO stage, and the derivative reached global routing (-16.8 ps); the sign-off command, the own checks and the 1.1 ECO have not been run on any level | trial r54, `dac0278` (`runs/r54_mend_trial.rst`); r56, `d5fbab7` (`runs/r56_mend.rst`) |
 
 This commit's RTL, bench and scripts build release 1.3, which mends two
 faults that the RTL of releases 1.0 to 1.2 has: a port shut out of the
