@@ -57,8 +57,8 @@ then a tap reset, and a tap reset then another, with the second swept in
 0.25 ns steps across the handshake on both quads), and ``wrap`` now tests
 heads that span more than 2^31 ns as near and far. Both new tests fail on
 the RTL of release 1.2 (28 of 100 reset points failed, and OVERFLOW[0]
-read 9 10 us after the 40 requests began) and pass on the mended RTL. The sign-off
-command's lock, design, bench, coverage and mutants groups pass on the
+read 9 10 us after the 40 requests began) and pass on the mended RTL. The
+sign-off command's lock, design, bench, coverage and mutants groups pass on the
 mended RTL (19 of 19 bench items, 99.6% of lines and branches, the two
 known surviving mutants below). To fit the limit of twelve bench runs, a
 run may now list tests, such as ``+test=wrap,long_stall``, each started
@@ -74,9 +74,9 @@ at two table clock gate enables and four slew, capacitance or fanout
 violations were left, on extracted routes. The derivative reached global
 routing with setup at -16.8 ps on global-route wires. The sign-off command
 and the own checks have not been run on either, and the 1.1 ECO on the new
-block database has not been run. Until one run of each level gives SIGNOFF PASS with every own
-check passing, the signed-off databases are those of releases 1.0 to 1.2,
-which have the two faults.
+block database has not been run. Until one run of each level gives
+SIGNOFF PASS with every own check passing, the signed-off databases are
+those of releases 1.0 to 1.2, which have the two faults.
 
 Known weaknesses of release 1.3, besides those of the earlier releases:
 
