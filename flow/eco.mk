@@ -27,3 +27,25 @@ $(ECO_DB): $(STAMP_DIR)/eco.sum
 	@cat $(REPORT_DIR)/eco.rpt
 
 eco: $(ECO_DB)
+
+# Threshold trim on the routed database
+# The repair above routes every net again, which leaves a few small misses; the trim mends them
+# by swapping cells to a faster threshold flavor, which needs no new wires (flow/trim.tcl).
+# The trimmed database becomes the stage's result only once the shift report is written.
+TRIM_DB := $(BUILD_DIR)/7_trim.odb
+TRIM_SWAPPED_DB := $(BUILD_DIR)/7_trim_func.odb
+TRIM_RUN = $(call run_logged,$(LOG_DIR)/7_trim_$(1).log,env TRIM_STEP=$(1) $(OPENROAD_RUN) flow/trim.tcl)
+
+.PHONY: trim
+
+$(STAMP_DIR)/trim.sum: $(ECO_DB) FORCE
+	$(call update_stamp,$@,$(ECO_DB) $(BUILD_DIR)/7_eco.spef $(PNR_SETTINGS) $(STAGE_REPORTS) flow/trim.tcl $(SDC_FILES),)
+
+$(TRIM_DB): $(STAMP_DIR)/trim.sum
+	@rm -f $@ $(TRIM_SWAPPED_DB)
+	$(call TRIM_RUN,func)
+	$(call TRIM_RUN,shift)
+	@mv -f $(TRIM_SWAPPED_DB) $@
+	@cat $(REPORT_DIR)/trim.rpt
+
+trim: $(TRIM_DB)

@@ -186,23 +186,27 @@ set summary [open [file join $reports_dir eco_$step.rpt] w]
 # larger count of electrical misses. Setup repair sizes and swaps cells but adds no buffers,
 # since its buffering reads the global routes, which a routed database can leave partial.
 # The electrical repair finds its misses on the extracted wires but buffers by the placement
-# estimate, so a level may give it a slew margin (eco_slew_margin in flow/levels).
+# estimate.
+# Both repairs work to margins, because the stage routes every net again once anything
+# changed (below), and the new wires move slews and delays: in r56 that took two table
+# clock-gate enables from 3.2 ps of setup slack to -0.6 ps, and four scan-enable pins from
+# under the 320 ps slew limit to 3.9 ps over it. Setup is repaired to the global-route stage's
+# 10 ps, and slew to at least its 20% margin; a level may ask for more (eco_slew_margin in
+# flow/levels).
+set reroute_setup_margin 10.0
+set reroute_slew_margin 20
 if {$mode eq "func"} {
   set electrical_limit 100
   set electrical [electrical_violation_count]
-  if {$electrical > 0 && $electrical <= $electrical_limit} {
+  if {$electrical <= $electrical_limit} {
     unset_case_analysis [get_ports scan_enable]
-    if {$eco_slew_margin > 0} {
-      repair_design -slew_margin $eco_slew_margin -verbose
-    } else {
-      repair_design -verbose
-    }
+    repair_design -slew_margin [expr {max($eco_slew_margin, $reroute_slew_margin)}] -verbose
     set_case_analysis 0 [get_ports scan_enable]
   }
   set setup_limit -100.0
   set setup_wns [sta::worst_slack -max]
-  if {$setup_wns < 0 && $setup_wns >= $setup_limit} {
-    repair_timing -setup -sequence "sizeup,swap,vt_swap" -verbose
+  if {$setup_wns < $reroute_setup_margin && $setup_wns >= $setup_limit} {
+    repair_timing -setup -setup_margin $reroute_setup_margin -sequence "sizeup,swap,vt_swap" -verbose
   }
 }
 
@@ -239,9 +243,10 @@ set failing [exclude_failing_setup]
 # Hold is repaired only where it fails, so that a database that passes is kept.
 # In shift mode, setup is timed as in func mode meanwhile, so that no delay cell goes where
 # func setup lacks room for it (time_shift_setup_as_func).
-# The setup margin covers the changed nets, which are timed on estimates until they are routed.
+# The setup margin covers the changed nets, which are timed on estimates until they are routed,
+# and the reroute, as the func repair's does.
 if {$mode eq "shift"} {
-  set hold_setup_margin 5
+  set hold_setup_margin $reroute_setup_margin
   time_shift_setup_as_func [stage_file 7_eco_func_reference.txt] $hold_setup_margin
   set failing [concat $failing [exclude_failing_setup]]
 }

@@ -1,6 +1,5 @@
 # Final database, layout and hand-off views
 
-ECO_DB ?= $(BUILD_DIR)/7_eco.odb
 FINAL_DB := $(BUILD_DIR)/8_final.odb
 FINAL_DEF := $(BUILD_DIR)/8_final.def
 FINAL_GDS := $(BUILD_DIR)/final.gds
@@ -15,8 +14,8 @@ VIEW_FILES := $(VIEWS_DIR)/txc_top.lef $(VIEWS_DIR)/txc_top.v \
 .PHONY: final gds views
 
 # Filler and decap cells
-$(STAMP_DIR)/final.sum: $(ECO_DB) FORCE
-	$(call update_stamp,$@,$(ECO_DB) $(FLOW_COMMON) flow/final.tcl,)
+$(STAMP_DIR)/final.sum: $(TRIM_DB) FORCE
+	$(call update_stamp,$@,$(TRIM_DB) $(FLOW_COMMON) flow/final.tcl,)
 
 $(FINAL_DB): $(STAMP_DIR)/final.sum
 	$(call run_logged,$(LOG_DIR)/8_final.log,$(OPENROAD_RUN) flow/final.tcl)

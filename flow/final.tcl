@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads
 
 read_views {SS}
-read_db [stage_file 7_eco.odb]
+read_db [stage_file 7_trim.odb]
 set block [ord::get_db_block]
 
 # Fill every row gap with filler cells
