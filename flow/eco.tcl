@@ -95,6 +95,26 @@ proc mode_figures {} {
   return [list $timing $electrical]
 }
 
+# Return the line of the clock sink edges at TT against sign-off's 60 ps bar
+# The sinks are the registers and clock gates (clock_sink_pins), as in the upsizing below.
+proc clock_edge_figures {} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [clock_sink_pins 0] {
+    set slew [pin_slew $pin TT]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > 60.0} {
+      incr over
+    }
+  }
+  return [format "%-5s %-6s clock sink edges at TT: worst %.1f ps at %s, %d over the 60 ps bar" \
+    $::mode $::stage $worst $worst_pin $over]
+}
+
 # Read a line from an earlier step's report, and fail when it is not there
 proc report_line {file pattern} {
   set stream [open [file join $::reports_dir $file]]
@@ -113,6 +133,7 @@ if {$stage in {before after}} {
     "[string totitle $mode] mode $stage the repair on the routed database, SS, TT and FF corners, extracted parasitics"
   set lines [mode_figures]
   if {$mode eq "func"} {
+    lappend lines [clock_edge_figures]
     lappend lines "$stage: [report_line [file tail $timing_report] {^hold buffers }]"
   }
   lappend lines [format "%s: %d s" $step [expr {[clock seconds] - $start}]]
@@ -126,11 +147,11 @@ if {$stage in {before after}} {
     set total_time 0
     foreach earlier {before_func before_shift repair_func repair_shift after_func after_shift} {
       set patterns [dict get {
-        before_func {{^func  before setup } {^func  before \d+ slew} {^before: hold buffers }}
+        before_func {{^func  before setup } {^func  before \d+ slew} {^func  before clock sink edges } {^before: hold buffers }}
         before_shift {{^shift before setup } {^shift before \d+ slew}}
-        repair_func {{^func  clock edges: } {^func  repair: } {^func  legalization: } {^func  wires: } {^func  global route: }}
+        repair_func {{^func  macro clock pins: } {^func  clock edges: } {^func  repair: } {^func  legalization: } {^func  wires: } {^func  global route: }}
         repair_shift {{^shift repair: } {^shift legalization: } {^shift wires: } {^shift global route: } {^detailed route: }}
-        after_func {{^func  after  setup } {^func  after  \d+ slew} {^after: hold buffers }}
+        after_func {{^func  after  setup } {^func  after  \d+ slew} {^func  after  clock sink edges } {^after: hold buffers }}
         after_shift {{^shift after  setup } {^shift after  \d+ slew}}
       } $earlier]
       foreach pattern $patterns {
@@ -218,13 +239,17 @@ if {$mode eq "func"} {
 # there. A driver with a sink within 5 ps of the bar takes the next size, because the stage
 # routes the block again when it changes anything: in r28 that moved a tap-tree leaf's edge
 # from 55.8 to 60.02 ps (27 sinks within 17 um of a BUFx16f, one of them a FIFO clock pin).
-# A level may first take the macro clock pins off such leaves (split_macro_clock_pins,
-# eco_split_macro_clocks in flow/levels), which the upsizing then times without the macro.
+# The macro clock pins are first taken off such leaves (split_macro_clock_pins), and the
+# upsizing then times the leaves without them. A macro far from its leaf buffer sets the edges
+# of the registers on the wire to it, where a larger driver does not help: in the derivative's
+# r47 (FIFO 2's read clock), and in the block's r59, where FIFO 1's read clock pin, 56 um from
+# the buffer of core_clk leaf 21, left u_back.u_table.epoch_copy[21] at 69.0 ps at TT in
+# sign-off after the stage had upsized that buffer from BUFx16f to BUFx24 (63.1 ps before).
+# So every level takes them off; flow/levels still hold eco_split_macro_clocks, which this
+# stage no longer reads.
 if {$mode eq "func"} {
-  if {$eco_split_macro_clocks} {
-    set split_macro_pins [split_macro_clock_pins TT 55.0]
-    puts $summary [format "%-5s macro clock pins: %d on leaf buffers of their own" $mode $split_macro_pins]
-  }
+  set split_macro_pins [split_macro_clock_pins TT 55.0]
+  puts $summary [format "%-5s macro clock pins: %d on leaf buffers of their own" $mode $split_macro_pins]
   lassign [upsize_slow_clock_drivers TT 60.0 5.0] upsized_clock_drivers largest_clock_drivers
   puts $summary [format "%-5s clock edges: %d drivers upsized, %d already the largest" \
     $mode $upsized_clock_drivers $largest_clock_drivers]
