@@ -27,8 +27,9 @@ set mode $::env(TRIM_STEP)
 set start [clock seconds]
 
 # Misses that the trim takes on
-# A larger one has a cause that belongs to the repair on the routed database. The trim works
-# to a small margin and to a bounded count of swaps.
+# A larger one has a cause that belongs to an earlier stage: the trim then swaps nothing and
+# says so, and the database goes on unchanged, so that sign-off reports every miss of the run.
+# The trim works to a small margin and to a bounded count of swaps.
 set setup_limit -20.0
 set trim_margin 2.0
 set swap_limit 100
@@ -126,10 +127,11 @@ set hold_before [sta::worst_slack -min]
 # no cell is swapped that a path no longer needs. The setup is mended once the worst slack is
 # not negative.
 set wns [sta::worst_slack -max]
+set setup_result ""
 if {$wns < $setup_limit} {
-  error [format "setup WNS %.1f ps is beyond what the trim takes on (%.1f ps)" $wns $setup_limit]
+  set setup_result [format "not taken on: WNS %.1f ps is beyond the trim's %.1f ps" $wns $setup_limit]
 }
-while {[sta::worst_slack -max] < $trim_margin && [dict size $swapped] < $swap_limit} {
+while {$setup_result eq "" && [sta::worst_slack -max] < $trim_margin && [dict size $swapped] < $swap_limit} {
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set best ""
   set best_delay -1
@@ -180,8 +182,10 @@ foreach corner $corners {
   read_spef -corner $corner [stage_file 7_eco.spef]
 }
 lappend lines [mode_figures after]
-lappend lines [format "func  swaps: %d cells to LVT, setup %s" \
-  [dict size $swapped] [expr {[sta::worst_slack -max] < 0 ? "not mended" : "met"}]]
+if {$setup_result eq ""} {
+  set setup_result [expr {[sta::worst_slack -max] < 0 ? "not mended" : "met"}]
+}
+lappend lines [format "func  swaps: %d cells to LVT, setup %s" [dict size $swapped] $setup_result]
 lappend lines [format "func  hold WNS %.1f ps before the swaps, %.1f ps after" $hold_before $hold_after]
 foreach {name twin} $swapped {
   lappend lines "func  swapped $name to $twin"

@@ -146,7 +146,7 @@ Other targets:
 | `make cts`, `make hold` | `5_cts.odb` (each clock gate copied at the clusters of its registers, trees of SLVT cells from the root nets, far registers moved to the nearest leaf, three delay buffers ahead of each tap tree, slew repair with scan_enable free, setup repair, func-mode hold repair at SS, TT and FF, one clock report per corner), `5_hold.odb` (shift-mode hold repair) |
 | `make grt`, `make route` | `6_grt.odb` (a buffer for each far register of a slow clock leaf, global routes, func-mode repair of slew, setup with a 10 ps margin and hold with 8 ps and 20 ps more at the macro clock pins, then shift-mode hold repair with scan_enable free and the shift SDC read on the global-route wires, so that its port-budget reference is the one that sign-off measures, and with setup timed as in func mode, so that no delay cell goes where func setup lacks room), `7_route.odb` (detailed routes) |
 | `make eco` | `7_eco.odb`: the routed database extracted and reported in both modes, each mode's SDC read after the extracted wires as sign-off reads it, repaired in func mode (slew with a 20% margin, setup to a 10 ps margin, each macro clock pin on a clock leaf with an edge within 5 ps of the 60 ps bar at TT moved to a leaf buffer of its own beside the macro, then register and clock-gate clock edges within 5 ps of that bar by upsizing their drivers, hold where it fails at SS, TT and FF) and in shift mode (hold where it fails, with scan_enable free and func-mode setup as at global routing), every signal net routed again from its global routes when any net changed, then extracted and reported again, with the worst clock sink edge at TT (`build/txc/reports/eco.rpt`); with nothing to repair it routes nothing |
-| `make trim` | `7_trim.odb`: cells on setup paths within 2 ps of failing on the ECO stage's extracted wires swapped from RVT to LVT, the slowest stage of the worst path first, which needs no new wires; both modes reported (`build/txc/reports/trim.rpt`) |
+| `make trim` | `7_trim.odb`: cells on setup paths within 2 ps of failing on the ECO stage's extracted wires swapped from RVT to LVT, the slowest stage of the worst path first, which needs no new wires; a miss of more than 20 ps is left as it is for sign-off to report; both modes reported (`build/txc/reports/trim.rpt`) |
 | `make final`, `make gds`, `make views` | `8_final.odb` and `8_final.def`, the trimmed database with filler cells, `final.gds`, and the hand-off views in `build/txc/views/`: LEF abstract, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
 | `make scan-shift`, `make four-state`, `make own-measures` | the project's own checks, each also as `NAME-fault` |
 | `make views-check` | checks the hand-off views: LEF pins against the synthesized netlist's ports (names and directions), a labelled pin shape in the GDS for each, and Liberty arcs at SS, TT and FF (capture input setup, pair_data and AHB clock-to-output) within 1 ps of the block's own timing with that corner's SPEF; also as `views-check-fault` |
