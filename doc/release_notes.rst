@@ -67,16 +67,25 @@ from a full reset.
 Release 1.3 is **not signed off**. The first layout trial, r54
 (``runs/r54_mend_trial.rst``), filled 54.02% of the block's frozen core,
 over the floorplan's 53% within one point, and the reference was cut to
-bits 31:20, which gives 53.44%. Run r56 (``runs/r56_mend.rst``) takes
-that RTL through the block's and the derivative's flows. The block reached
-its final database and GDS, but after its ECO stage func setup was -0.6 ps
-at two table clock gate enables and four slew, capacitance or fanout
-violations were left, on extracted routes. The derivative reached global
-routing with setup at -16.8 ps on global-route wires. The sign-off command
-and the own checks have not been run on either, and the 1.1 ECO on the new
-block database has not been run. Until one run of each level gives
-SIGNOFF PASS with every own check passing, the signed-off databases are
-those of releases 1.0 to 1.2, which have the two faults.
+bits 31:20, which gives 53.44%. Run r56 (``runs/r56_mend.rst``) took that
+RTL to the block's GDS, where its ECO stage's own reroute left func setup
+at -0.6 ps and four slew misses. The ECO stage now repairs to margins
+against that reroute, and a trim stage after it swaps cells on a setup
+path that still fails to their LVT twins, which needs no new wires. With
+them, run r59 (``runs/r59_mend.rst``) gave the block setup +12.8 ps and
+hold +4.7 ps at sign-off, and every own check passed, but the sign-off
+command failed on one clock edge of 69.0 ps at TT against 60 ps, at a
+register on the wire from its leaf buffer to a FIFO clock pin 56 um away.
+The ECO stage now moves such a macro pin to a leaf buffer of its own at
+every level, as the derivative's did since release 1.2; that has not been
+through sign-off yet. The derivative came out of its ECO stage in r59 at
+-57.2 ps, on the core reset's path into port 4's write-pointer
+synchronizer, which carries a hold delay cell meant for the pointer's
+crossing, and with four slew misses of under 1 ps; neither is mended. The
+1.1 ECO has not been run on the new block database. These items stand in
+``tb/pending``. Until one run of each level gives SIGNOFF PASS with every
+own check passing, the signed-off databases are those of releases 1.0 to
+1.2, which have the two faults.
 
 Known weaknesses of release 1.3, besides those of the earlier releases:
 

@@ -102,6 +102,13 @@ table (``index.rst``).
        passed, SIGNOFF PASS for txc (28 passed) with its final DEF
        identical to r40's, every own check passed on both; the 1.1 ECO
        not reached.
+   * - r59
+     - ``82dbc44``
+     - the block of release 1.3 from r56's routed database, with the ECO
+       stage's margins: 27 checks passed, and clocks failed on one clock
+       edge of 69.0 ps at TT, at a register on the wire to a FIFO clock
+       pin; every own check passed. The derivative's ECO stage left
+       -57.2 ps and four slew misses.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

@@ -255,6 +255,33 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r60
+     - 85c4d6d (copy of r56's build folder of the block, from the ECO stage on)
+     - the block's ECO stage with the macro clock split, then its trim, final database, sign-off, views, own checks and the 1.1 ECO; running when this table was last written, no result recorded
+     - not reached
+     - not reached
+     - not reached
+     - as r56
+     - not reached
+     - not reached
+   * - r59 (``r59_mend.rst``)
+     - 82dbc44, from r56's routed block and global-routed derivative
+     - txc: ECO stage with margins, trim, GDS, sign-off (27 passed, failed on one 69.0 ps clock edge at TT), views and every own check passed; txc_compact: detailed route and ECO stage, -57.2 ps and 4 slew violations after it, its trim stopped (sign-off running when recorded)
+     - txc +12.8 after its ECO stage, +12.8 at sign-off; txc_compact -57.2 after its ECO stage (SS, TT and FF, extracted)
+     - txc 0, txc_compact -0.280
+     - txc +4.7, txc_compact +3.4
+     - as r56
+     - 0 router violations (both levels, both routes)
+     - 10,473.8 (txc), 10,491.6 (txc_compact)
+   * - r58 (``r58_trim_trial.rst``)
+     - 82dbc44 (r56's database after its ECO stage)
+     - the trim stage on r56's block: one swap to LVT, setup -0.6 to +4.2 ps, the four slew violations left
+     - +4.2 (SS, TT and FF, extracted)
+     - 0
+     - +4.6
+     - as r56
+     - as r56
+     - as r56
    * - r57 (CI)
      - d5fbab7
      - CI with the derivative's placement beside r56: 7 passed, 0 failed
@@ -597,6 +624,18 @@ violations after its ECO stage. r57 is the CI run of commit ``d5fbab7`` from a c
 clone with an empty HOME (``bash .ci/run``): 7 passed, 0 failed, in 63
 minutes beside r56, the derivative's placement (``compact-ci``, 61
 minutes) included.
+
+r58 (``r58_trim_trial.rst``) tried the new trim stage on r56's block after
+its ECO stage. r59 (``r59_mend.rst``) took r56's routed block through the
+ECO stage of ``82dbc44``, which repairs to margins against its own reroute:
+setup +12.8 ps and no electrical violation after it. The block's sign-off
+then failed only on one clock edge of 69.0 ps at TT, set by a FIFO clock
+pin at the far end of a leaf, and every own check passed. In the same run
+the derivative was routed and went through its ECO stage, which left
+-57.2 ps on a reset path through a hold delay cell and four slew misses of
+under 1 ps. r60 runs the block again from its routed database with the
+macro clock split of ``85c4d6d``; it had not reached a result when these
+records were written.
 
 r52 (``r52_release12.rst``) is the release run ``make signoff
 THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` of commit ``5c2d7e0``

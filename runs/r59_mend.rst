@@ -11,9 +11,8 @@ the same at ``82dbc44``, and make did not run them again.
   ECO stage, the trim, the final database and GDS, the sign-off command,
   the views, the own checks and the hand-off report.
 - The derivative, on 8 threads, niced, in a second clone (``make
-  compact-route``, then ``make compact-gds``): detailed routing, the ECO
-  stage and the later stages. See the derivative's section for how far it
-  got.
+  compact-route``, then ``make compact-gds``): detailed routing and the ECO
+  stage. See the derivative's section for how far it got.
 
 The two clones shared one routing lock, so the routes ran one at a time.
 
@@ -107,6 +106,50 @@ The hand-off report is ``r59_handoff_txc.rpt``, copied from the run's build
 folder. It names commit ``82dbc44`` "with local changes": the sign-off
 run's ``--record`` had rewritten the clone's ``runs/signoff.csv`` before it
 was written.
+
+Derivative
+----------
+
+The derivative's detailed route (``make compact-route``, from r56's global
+routes) ran from 11:13 to 13:07 UTC and ended with 0 violations after
+6,710 s of routing. Its ECO stage then ran from 13:07 to 16:07, its
+routing after the block's. Before the repair, func setup was -69.6 ps
+(TNS -251.5 ps, 25 endpoints), all on the path that r56 found at global
+routing: from the core reset synchronizer ``u_core_reset_sync.stages[2]``
+through an inverter, a NOR, six placement buffers (about 530 ps) and a
+NOR2x1 of 150 to 160 ps to a hold delay cell HB4xp67 of 124 to 137 ps on
+the D pin of each first stage of port 4's write-pointer synchronizer. The
+stage's setup repair resized 21 cells and reached +7.4 ps on its estimate
+of the changed nets; after the reroute (6,501 s, 0 violations) the
+extracted figures were:
+
+::
+
+  func  before setup WNS    -69.6 ps  TNS     -251.5 ps     25 endpoints  hold WNS      8.1 ps      0 endpoints
+  func  before 32 slew, capacitance and fanout violations
+  func  repair: 13 cells added, 0 of them delay cells, 21 resized
+  detailed route: 0 violations, 0 nets without routes, 6501 s, 70744 nets routed again from their global routes
+  func  after  setup WNS    -57.2 ps  TNS     -280.3 ps     11 endpoints  hold WNS      3.4 ps      0 endpoints
+  func  after  4 slew, capacitance and fanout violations
+  shift after  setup WNS    444.0 ps  TNS        0.0 ps      0 endpoints  hold WNS      3.4 ps      0 endpoints
+
+The path still ends in the NOR2 (upsized to NOR2x2, 148 to 150 ps) and
+the delay cell (128 to 129 ps). The delay cell serves hold on the
+pointer's own crossing from tap_b_clk, but it sits after the NOR that joins
+the reset to the pointer bit, so the reset path carries it as well. Sizing
+cannot win 57 ps there; the mend belongs to the stages that place the
+reset buffers and the delay cells, and is not made yet. The four
+electrical violations are max slew on the test enables of four prefetch
+slot clock gate copies of ports 0 and 1, 320.15 to 320.86 ps against
+320 ps, although the derivative's ECO stage has repaired slew with a 20%
+margin since r50.
+
+The trim stage of ``82dbc44`` then stopped with an error, since the miss
+was beyond its 20 ps. Commit ``099734c`` makes the trim leave such a miss
+for sign-off instead, so that the run goes on and reports every miss; the
+derivative's clone took that one file and went on to its final database,
+GDS and sign-off. That sign-off had not ended when this record was
+written. Both misses stand in ``tb/pending``.
 
 Timing on paths through the memories, the power and the static drop rest on
 the memories' typical-only views and are estimates.

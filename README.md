@@ -24,7 +24,7 @@ floorplan, with the same flow scripts.
 | 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
 | 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` and the block's own checks, but not the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
-| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: the RTL passes the sign-off command's lock, design, bench, coverage and mutants groups; in run r56 the block reached its final database and GDS with func setup at -0.6 ps and four slew, capacitance or fanout violations after its ECO stage, and the derivative reached global routing (-16.8 ps); the sign-off command, the own checks and the 1.1 ECO have not been run on any level | trial r54, `dac0278` (`runs/r54_mend_trial.rst`); r56, `d5fbab7` (`runs/r56_mend.rst`) |
+| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: the RTL passes the sign-off command's lock, design, bench, coverage and mutants groups; in run r59 the block read `SIGNOFF FAIL txc: 27 passed; failed: clocks` (one clock edge of 69.0 ps at TT against 60 ps) with setup +12.8 ps, hold +4.7 ps and every own check passed, and the derivative came out of its ECO stage at -57.2 ps with four slew misses of under 1 ps; the 1.1 ECO has not been run on the mended block; the open items are in `tb/pending` | r59, `82dbc44` (`runs/r59_mend.rst`); earlier trials r54 and r56 (`runs/r54_mend_trial.rst`, `runs/r56_mend.rst`) |
 
 This commit's RTL, bench and scripts build release 1.3, which mends two
 faults that the RTL of releases 1.0 to 1.2 has: a port shut out of the
@@ -50,13 +50,18 @@ r47 (commit `17035c5`, `runs/r47_release12.rst`), in which the block and
 the 1.1 ECO read SIGNOFF PASS with the same final DEFs as r40 and r48
 (`runs/r40_reference.rst`). The open items are listed in `tb/pending`, the
 list that the lock gives (its first row, key `*`, describes the list); it
-holds no row. The weaknesses of every release, and the limits that matter at chip level, are listed in the
+holds the three misses of release 1.3 that run r59 found, each with its
+figure and cause. This commit's flow has mends for the block's clock edge
+(`85c4d6d`, the ECO stage moves a macro clock pin off a slow leaf at every
+level) but no run of it has reached sign-off; the derivative's reset path
+and slew misses have no mend yet. The weaknesses of every release, and the limits that matter at chip level, are listed in the
 release notes (`doc/release_notes.rst`). How to connect and time the block
 is in the integration guide (`doc/integration.rst`), and the history of the
 runs in `runs/history.rst`.
 
 The figures below are those of releases 1.0 and 1.2. Release 1.3 has no
-sign-off figures yet.
+sign-off figures yet; the block's figures of run r59, which failed one
+clock check, are in `runs/r59_mend.rst`.
 
 | target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r52) |
 |---|---|---|---|
