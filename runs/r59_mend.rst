@@ -147,8 +147,12 @@ margin since r50.
 The trim stage of ``82dbc44`` then stopped with an error, since the miss
 was beyond its 20 ps. Commit ``099734c`` makes the trim leave such a miss
 for sign-off instead, so that the run goes on and reports every miss; the
-derivative's clone took that one file and went on to its final database,
-GDS and sign-off. That sign-off had not ended when this record was
+derivative's clone took that one file and went on. Its trim then
+reported ``setup not taken on: WNS -57.2 ps is beyond the trim's -20.0 ps``
+with 0 swaps and passed the database on. The final database (69,352 logic
+cells, 10,491.6 um2, check_placement clean) and the GDS were written at
+16:25 UTC, and the sign-off command started on them
+(``make compact-signoff-level``). It had not ended when this record was
 written. Both misses stand in ``tb/pending``.
 
 Timing on paths through the memories, the power and the static drop rest on
