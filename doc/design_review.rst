@@ -107,10 +107,11 @@ Findings
        starve for 1.3 s.
      - medium
      - The merge orders heads by their distance after a reference that
-       trails the merged records by 2^20 to 2^21 ns, and a head 2^31 ns or
+       trails the merged records by 64 to 127 ns, and a head 2^31 ns or
        more past it leaves after every nearer head. The records that waited
        through a stall of any length leave first, except after a stall
-       within about 2^21 ns below a multiple of 2^32 ns. ORDER_ERROR is set
+       within a few hundred ns below a multiple of 2^32 ns, which holds a
+       waiting port back for a few hundred ns at most. ORDER_ERROR is set
        when a record leaves older than the one before it.
      - bench runs test=wrap, test=long_stall
    * - R10
@@ -164,7 +165,12 @@ Findings
        older than the next), so no port wins and the merge stops for good.
      - high
      - The merge orders heads by their distance after the reference of
-       R9, which is a total order, so no cycle can form.
+       R9, which is a total order, so no cycle can form while the reference
+       holds a value. After a core reset, or a cycle with no port in the
+       merge, it holds none until the next record passes, and the heads are
+       ordered by signed difference alone. Heads that span 2^31 ns can meet
+       then only when ports join that far apart during one north stall, and
+       a cycle among them passes a null record stamped 0 instead of a head.
      - bench run test=wrap
    * - C3
      - A port is disabled in mid-traffic. Records written before its tap

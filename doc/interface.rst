@@ -229,8 +229,13 @@ are ignored and not counted, and it need not send nulls.
 A port that joins the merge, when it is enabled or when its quad returns
 after a reset, must not trail the ports already in it by more than 8 ns
 (records with equal timestamps reach the block within 8 ns of each other). A
-port that trails further leaves the merge older than stream time when it
-joins, which sets ORDER_ERROR and ends every entry and loss mark.
+port that trails further can join with a head older than the last record that
+left the merge. If the head lies up to 64 ns behind that record, it leaves
+next, which sets ORDER_ERROR and ends every entry and loss mark. If it lies
+more than about 128 ns behind, it waits almost 2^32 ns (4.3 s) of stream time
+(see Merge order), and between the two R decides. A port that joins more than
+64 ns behind the others can therefore lose the records that it captures for
+up to 4.3 s, once its FIFO is full, and OVERFLOW counts them.
 
 The header carries DW0 in capN_header[95:64], DW1 in [63:32] and DW2 in
 [31:0], each DW with the PCIe bit numbering (bit 31 of a DW is bit 7 of its
@@ -322,38 +327,61 @@ Merge order
 -----------
 
 The merge orders its heads by their distance after a reference R, which
-trails the merged records by 2^20 to 2^21 ns. A head's distance is its timestamp
-minus R, modulo 2^32. Of the heads of the ports in the merge, the one with
-the smallest distance leaves first, and heads at equal distance leave in
-port order.
+trails the merged records by 64 to 127 ns. A head's distance is its
+timestamp minus R, modulo 2^32. Of the heads of the ports in the merge, the
+one with the smallest distance leaves first, and heads at equal distance
+leave in port order.
 
-R is 0 after a core reset. A record that the merge chooses passes to the
-merge's output register in the next core cycle, or later while the table's
-input queue is full, and R then becomes that record's timestamp rounded down
-to a multiple of 2^20 ns, minus 2^20 ns, modulo 2^32. A choice made in the cycle of such a pass still uses the R from
-before it, so while the merge chooses a record in every cycle, R belongs to
-the last record but one.
+A record that the merge chooses passes to the merge's output register in the
+next core cycle, or later while the table's input queue is full. R then
+becomes that record's timestamp rounded down to a multiple of 64 ns, minus
+64 ns, modulo 2^32. A choice made in the cycle of such a pass still uses the
+R from before it, so while the merge chooses a record in every cycle, R
+belongs to the last record but one.
+
+R holds no value after a core reset, and it lapses in every core cycle in
+which no port takes part in the merge. Until a record passes to the output
+register while a port takes part, the heads are ordered by the signed 32-bit
+difference of their timestamps alone, with equal timestamps in port order.
+That is timestamp order, also across the wrap, while the heads lie within
+2^31 ns of each other. Heads further apart can meet then only when ports join
+the merge at times that far apart during one north stall, after a time in
+that stall with no port in the merge. Their order is then free. Where three
+or more such heads each lie less than 2^31 ns after another, no head leaves
+first, and the merge passes a null record from port 0 with timestamp 0 in its
+place.
 
 The order has these effects:
 
-* In normal traffic every head lies less than 2^31 - 2^21 ns after R, so
-  records leave in timestamp order, also across the wrap at 2^32 ns.
-* A head up to 2^20 ns (1.05 ms) behind the merged stream still leaves
-  first, and so does one up to 2^21 ns behind, depending on R. It is then older than the record before it, which sets
-  ORDER_ERROR. A head further behind counts as far ahead and leaves after
-  every nearer head.
-* After a north stall (pair_ready low) of any length, no port is shut out of
-  the merge. Heads captured before the stall leave before records captured
-  after it, unless the stall's length lies within about 2^21 ns, plus the
-  age spread of the waiting records (a few hundred ns), below a multiple of
-  2^32 ns (4.295 s). In that band fresh records can leave ahead of waiting
-  ones for up to about that time.
+* In normal traffic every head lies at or after R and far less than 2^31 ns
+  after it, so records leave in timestamp order, also across the wrap at
+  2^32 ns.
+* A head that lies up to 64 ns behind the last merged record is still at or
+  after R, so it leaves first, and so can one up to 127 ns behind, depending
+  on R. It is then older than the record before it, which sets ORDER_ERROR.
+  A head further behind has a distance close to 2^32. It leaves after the
+  heads of the other ports until stream time has come round to it modulo
+  2^32, almost 2^32 ns (4.3 s) later. Its port's FIFO fills in the meantime,
+  and the records that the port captures are dropped and counted in
+  OVERFLOW.
+* A north stall (pair_ready low) of any length, 2^31 ns and more included,
+  shuts no port out. During the stall the FIFOs fill and drop records as
+  described under Pair port. After it, the records that waited through it
+  leave before those captured after it, except after a stall whose length
+  lies within a few hundred ns below a multiple of 2^32 ns (4.295 s). Then
+  the fresh records that lie, modulo 2^32, between R and a waiting head
+  leave before that head. They lie up to about 128 ns plus the age spread of
+  the waiting records behind it. The waiting port waits until the fresh
+  records have reached its head, a few hundred ns at most, and drops what it
+  captures in that time.
 
 ORDER_ERROR is set when a record leaves the merge whose timestamp minus that
-of the record before it, as a signed 32-bit number, is negative. After a
-stall whose length modulo 2^32 ns lies between 2^31 and 2^32 ns, the first
-record captured after the stall therefore reads as older than the last one
-before it, and ORDER_ERROR is set although the order was kept.
+of the record before it, as a signed 32-bit number, is negative. It does not
+use R. Where a record captured after a stall leaves right after one captured
+before it and lies 2^31 to 2^32 ns after that record, modulo 2^32, it
+therefore reads as older and sets ORDER_ERROR although the order was kept.
+This is the case after a stall whose length modulo 2^32 ns lies between
+about 2^31 and 2^32 ns.
 
 Pair port
 ---------

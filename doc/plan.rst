@@ -239,38 +239,47 @@ Merge
 The merge emits a record once every port that takes part holds a head. A port
 takes part while it is enabled in both clock domains, out of reset, and its
 quad's clock runs. The heads are ordered by their distance after a reference
-R, a register that trails the merged records by 2^20 to 2^21 ns. A core
-reset clears R, and each record that enters the merge's output register loads
-R with its timestamp rounded down to a multiple of 2^20, minus 2^20, modulo
-2^32. R therefore needs only bits 31:20, and each head's distance (its
-timestamp minus R) only a 12-bit difference. A head whose distance is 2^31 or
-more is far, and the others are near.
+R, a register that trails the merged records by 64 to 127 ns. Each record
+that enters the merge's output register loads R with its timestamp rounded
+down to a multiple of 64 ns, minus 64 ns, modulo 2^32. R therefore needs only
+bits 31:6, and each head's distance (its timestamp minus R) is a 26-bit
+difference. A head whose distance is 2^31 or more is far, and the others are
+near. A valid bit beside R is cleared by a core reset and in every cycle in
+which no port takes part, and set again by the next record that enters the
+output register while a port takes part. While it is clear, every head is
+near.
 
 All 28 pairs of heads are compared at once. Two heads that are both near or
 both far are ordered by the signed 32-bit difference of their timestamps,
-which is exact there, and otherwise the near head leaves first. Equal
-timestamps leave in port order. Port *p* wins when its head leaves before
-that of every other port that takes part. Each port ANDs its seven results,
-and the winner's buffer is popped in the same cycle. The order is total, so
-the heads cannot form a cycle and one port always wins. Only the head
-timestamps and R sit in registers that feed the comparators. The merge
-registers the one-hot winner and the slot it popped, and loads the record
-from that prefetch slot into its output register in the next cycle, so the
-128-bit record select stays out of the compare and pop loop. The slot is
-freed once the output register has taken its record.
+which is exact there, and otherwise the near head leaves first. This is the
+order of their distances. Equal timestamps leave in port order. Port *p* wins
+when its head leaves before that of every other port that takes part. Each
+port ANDs its seven results, and the winner's buffer is popped in the same
+cycle. While R is valid the order is total, so the heads cannot form a cycle
+and one port always wins. While it is not, heads that span 2^31 ns or more
+can form a cycle, and then no port wins and the output register takes an
+all-zero record, a null of port 0 stamped 0. The interface specification
+(Merge order) states when that can happen. Only the head timestamps, R and
+its valid bit sit in registers that feed the comparators. The merge registers
+the one-hot winner and the slot it popped, and loads the record from that
+prefetch slot into its output register in the next cycle, so the 128-bit
+record select stays out of the compare and pop loop. The slot is freed once
+the output register has taken its record.
 
 In normal traffic every head is near, so records leave in timestamp order
-across the wrap of the timestamps at 2^32 ns. The lag of R keeps a head
-that trails the stream slightly, such as that of a port that joins late,
-near, so that it leaves first. A north stall of any length shuts no port
-out. The records that waited through it are near, and a record captured
-after it is newer or, once the stall reaches about 2^31 ns, far, so the
-waiting records leave first. Only a stall whose length lies within about
-2^21 ns below a multiple of 2^32 ns lets fresh records pass waiting ones for
-a while. ORDER_ERROR judges each record by its signed difference from the one
-before, so a stall whose length modulo 2^32 ns lies between 2^31 and 2^32 ns
-sets it although the order was kept. The exact rule and its limits are given
-in the interface specification (Merge order).
+across the wrap of the timestamps at 2^32 ns. The lag of R keeps a head that
+trails the stream by up to 64 ns near, so that it leaves first. A head that
+trails by more than about 128 ns is far and waits until stream time has come
+round to it, almost 2^32 ns, which is why the interface specification
+(Capture ports) bounds how far a joining port may trail. A north stall of any
+length shuts no port out. The records that waited through it are near and
+just after R, and a record captured after it lies further after R or is far,
+so the waiting records leave first. Only a stall whose length lies within a
+few hundred ns below a multiple of 2^32 ns lets fresh records pass waiting
+ones, for a few hundred ns at most. ORDER_ERROR judges each record by its
+signed difference from the one before, so a stall whose length modulo 2^32 ns
+lies between 2^31 and 2^32 ns sets it although the order was kept. The exact
+rule and its limits are given in the interface specification (Merge order).
 
 Correlation table
 -----------------
@@ -755,7 +764,7 @@ macros and SLVT cells on this path only.
 
 The merge loop runs from the head timestamp registers through one
 comparator and the near or far select, the AND of seven results and the pop
-of the winning buffer, in about 740 ps at SS. The 12-bit near and far
+of the winning buffer, in about 740 ps at SS. The eight 26-bit near and far
 differences run beside the 32-bit comparators and add one select. A tree of
 comparators would put three 32-bit compares in series and need about 1.5 ns.
 

@@ -26,11 +26,13 @@ first.
 Release 1.3
 -----------
 
-Release 1.3 mends two faults that lose data on legal input. Both are in the
-RTL of releases 1.0, 1.1 and 1.2, so every database handed off before this
-release has them. Release 1.3 builds the same three levels from the mended
-RTL: the block ``txc`` with release 1.0's function, the functional ECO
-``txc_eco1`` with release 1.1's, and the compact derivative
+Release 1.3 mends the four faults below, which lose data or order on legal
+input. The first two are in the RTL of releases 1.0, 1.1 and 1.2, so every
+database handed off before this release has them. The last two are faults of
+the merge as first mended for this release (runs r54 to r59), which no
+database handed off carries. Release 1.3 builds the same three levels from
+the mended RTL: the block ``txc`` with release 1.0's function, the functional
+ECO ``txc_eco1`` with release 1.1's, and the compact derivative
 ``txc_compact``. Ports, registers, IDs, outlines and budgets are unchanged.
 
 - Merge after a long north stall. Each pair of heads was decided by the
@@ -38,11 +40,15 @@ RTL: the block ``txc`` with release 1.0's function, the functional ECO
   held low for more than 2^31 ns, a port whose head predated the stall lost
   every compare to fresh heads of the other ports, for up to 2^31 ns more,
   and dropped every record it captured in that time. The merge now orders
-  its heads by their distance after a reference that trails the merged
-  records by 2^20 to 2^21 ns, which is a total order, so the cycle breaker
-  for heads spanning 2^31 ns is gone. The rule, the stall lengths that it
-  does not cover and the effect on ORDER_ERROR are in the interface
-  specification (Merge order).
+  its heads by their distance after a reference R, taken from each record
+  that leaves the merge as its timestamp rounded down to a multiple of
+  64 ns, minus 64 ns. R trails the merged records by 64 to 127 ns and is
+  kept on bits 31:6, so each of the eight near and far decisions compares
+  26 bits. R holds no value after a core reset and while no port takes part
+  in the merge. Until the next record leaves, the signed differences alone
+  order the heads, as in releases 1.0 to 1.2 but without their breaker for
+  a cycle among heads that span 2^31 ns. The rule, its limits and the
+  effect on ORDER_ERROR are in the interface specification (Merge order).
 - FIFO reset handshake. A tap reset that started while the tap side was
   acknowledging a hold (for example 2.5 to 4.5 ns after core_rst_n rose, or a
   second tap reset 10.5 to 12.5 ns after the first ended) sent the tap side
@@ -50,19 +56,34 @@ RTL: the block ``txc`` with release 1.0's function, the functional ECO
   even nulls, and the merge stopped for all eight ports until the next reset.
   The core side now leaves its hold only on an acknowledge seen after the
   latest tap reset and returns to it whenever that reset is asserted.
+- Merge after a stall just short of a multiple of 2^32 ns. R trailed the
+  merged records by 2^20 to 2^21 ns, and fresh records that lay up to that
+  far behind a waiting head, modulo 2^32, left before it. After a stall of
+  2^32 - 2^19 ns, for example, a port whose records waited through the
+  stall stayed out of the merge for about 2^19 ns and lost every record it
+  captured in that time. With the shorter lag the wait is a few hundred ns
+  at most.
+- First records after a core reset or after a time with no port in the
+  merge. R was 0 after a core reset and was not loaded while no port took
+  part, so a request stamped just before R, modulo 2^32, read as almost
+  2^32 ns ahead and left after its copy stamped just after R, which then
+  missed. R now holds no value until the next record leaves.
 
-The bench has two new tests, ``long_stall`` (a stall of 2^31 + 2^20 ns with
-a port whose head predates it) and ``reset_race`` (100 points: a core reset
-then a tap reset, and a tap reset then another, with the second swept in
-0.25 ns steps across the handshake on both quads), and ``wrap`` now tests
-heads that span more than 2^31 ns as near and far. Both new tests fail on
-the RTL of release 1.2 (28 of 100 reset points failed, and OVERFLOW[0]
-read 9 10 us after the 40 requests began) and pass on the mended RTL. The
-sign-off command's lock, design, bench, coverage and mutants groups pass on the
-mended RTL (19 of 19 bench items, 99.6% of lines and branches, the two
-known surviving mutants below). To fit the limit of twelve bench runs, a
-run may now list tests, such as ``+test=wrap,long_stall``, each started
-from a full reset.
+The bench has two new tests, ``long_stall`` (a stall of 2^31 + 2^20 ns with a
+port whose head predates it) and ``reset_race`` (100 points: a core reset
+then a tap reset, and a tap reset then another, with the second swept in 0.25
+ns steps across the handshake on both quads), and ``wrap`` now tests heads
+that span more than 2^31 ns as near and far. Both new tests fail on the RTL
+of release 1.2 (28 of 100 reset points failed, and OVERFLOW[0] read 9 10 us
+after the 40 requests began) and pass on the mended RTL. The bench also tests
+stalls of 2^32 - 2^19 and 2^33 - 2^18 ns with a port whose records waited
+through them, and a request and its copy stamped a few ns either side of R
+just after a core reset and just after a time with no port in the merge. The
+sign-off command's lock, design, bench, coverage and mutants groups pass on
+the mended RTL (19 of 19 bench items, 99.6% of lines and branches, the two
+known surviving mutants below). To fit the limit of twelve bench runs, a run
+may now list tests, such as ``+test=wrap,long_stall``, each started from a
+full reset.
 
 Release 1.3 is **not signed off**. The first layout trial, r54
 (``runs/r54_mend_trial.rst``), filled 54.02% of the block's frozen core,
@@ -90,13 +111,24 @@ own check passing, the signed-off databases are those of releases 1.0 to
 Known weaknesses of release 1.3, besides those of the earlier releases:
 
 - ORDER_ERROR still judges each record by its signed difference from the
-  one before. After a stall whose length modulo 2^32 ns lies between 2^31
-  and 2^32 ns, the first record captured after it sets ORDER_ERROR although
-  the order was kept.
-- A stall whose length lies within about 2^21 ns below a multiple of 2^32 ns
-  lets fresh records leave ahead of waiting ones, and a head more than 2^21
-  ns behind the merged stream waits as if far ahead. No test covers either
-  band.
+  one before. After a stall whose length modulo 2^32 ns lies between about
+  2^31 and 2^32 ns, the first record captured after it that leaves right
+  after one captured before it sets ORDER_ERROR although the order was
+  kept.
+- A stall whose length lies within a few hundred ns below a multiple of
+  2^32 ns lets fresh records leave ahead of waiting ones, and the waiting
+  port drops what it captures for up to a few hundred ns.
+- A head more than about 128 ns behind the merged stream, such as that of
+  a port that joins more than 64 ns behind the others (outside the interface
+  specification's 8 ns bound), waits almost 2^32 ns (4.3 s) of stream time,
+  and its port drops the records that it captures meanwhile once its FIFO
+  is full. No test covers such a join.
+- Until the first record leaves after a core reset or after a time with no
+  port in the merge, heads that span 2^31 ns or more are not ordered by
+  their distance. They can meet only when ports join that far apart during
+  one north stall in which, for a time, no port took part. A cycle among
+  three or more of them passes a null record from port 0 stamped 0 in place
+  of a head. No test covers this.
 - After a stall longer than the timeout, the jump in stream time ends the
   table's entries under operations still queued, so up to about eight
   queued copies miss (one in ``long_stall``), as the aging rule allows.
