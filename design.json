@@ -93,13 +93,13 @@
       "+test=aging",
       "+test=half_share",
       "+test=stall",
-      "+test=core_reset",
+      "+test=core_reset,order_after_reset",
       "+test=tap_reset,reset_race",
       "+test=hclk_reset",
       "+test=clock_stop",
-      "+test=wrap,long_stall",
+      "+test=wrap,long_stall,stall_below_wrap,stall_below_two_wraps",
       "+test=registers",
-      "+test=enable"
+      "+test=enable,late_join,order_after_idle"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,8 +24,7 @@ LAG_RECORDS = 24
 LEAD_SLOTS = 48
 UNBOUNDED = 1 << 30
 
-# The long stall's jump of the time base, and the tap cycle at which the nulls of both ports carry it
-LONG_STALL_JUMP = (1 << 31) + (1 << 20)
+# The tap cycle at which the nulls of both ports carry a long stall's jump of the time base
 LONG_STALL_SLOT = 360
 
 FMT_REQUESTS = (0x00, 0x40, 0x20, 0x60)
@@ -266,6 +265,10 @@ def run_model(case, nulls, lag, lead, behind):
             block.order_error = False
         for address, value in phase.writes:
             block.write_register(address, value)
+
+        # Clear STATUS before the phase starts, as the bench does where it checks it
+        if phase.check_status:
+            block.write_register(model.ADDR_STATUS, 1)
         block.loss_after = phase.loss_after
         changes = sorted(((phase.base + 2 * slot) & MASK32, writes) for slot, writes in phase.changes)
         port_lists = []
@@ -954,7 +957,8 @@ def case_wrap():
     # Heads that span more than 2^31 leave by their distance after the merge's reference. The completion on
     # port 2 lies 0x9000_0000 after the insert on port 0, so it is far and must leave after the copy on port 1,
     # although it is the earlier head both in signed and in unsigned order. Leaving first, its jump would clear
-    # the table and the copy would miss. Two steps of 0x6000_0000 first move the reference to 0xC000_0000.
+    # the table and the copy would miss. Two steps of 0x6000_0000 first bring the reference to just below
+    # 0xC000_0000.
     phase = case.phase(0x6000_0000, writes=[control(0x07, 0x55)], check_status=True)
     for port in range(3):
         phase.send(port, 0, completion_header(0xB000 | port), timestamp=0x6000_0000 + port)
@@ -1040,19 +1044,19 @@ def case_registers():
     return case
 
 
-def case_long_stall():
-    case = Case("long_stall", "pair_ready low while the time base jumps by 2^31 + 2^20 ns, then port 0 pairs again")
+def case_long_stall(name, label, length, base):
+    case = Case(name, f"pair_ready low while the time base jumps by {label} ns, then port 0 pairs again")
 
     # Sixteen pairs 10 ns apart fill the output queue, the table and the input queue, and a completion follows
     # 300 ns later. Nulls of both ports then carry the jump. Operations still queued when the jump reaches the
     # table may miss, so the bench checks this phase against the stimulus alone.
-    phase = case.phase(0x0001_0000, mode=MODE_CHECK, writes=[control(0x03, 0x01)])
+    phase = case.phase(base, mode=MODE_CHECK, writes=[control(0x03, 0x01)])
     for index in range(16):
         header = request_header(0x00, unique_address(700 + index), requester_id=0x0700, tag=index)
         insert = phase.send(0, 8 + 10 * index, header)
         phase.send(1, 13 + 10 * index, header, origin=insert)
     phase.send(0, 313, completion_header(0xA000))
-    jump = phase.base + 2 * LONG_STALL_SLOT + LONG_STALL_JUMP
+    jump = (phase.base + 2 * LONG_STALL_SLOT + length) & MASK32
     for port in range(2):
         phase.send(port, LONG_STALL_SLOT, 0, timestamp=jump, null=True)
 
@@ -1066,6 +1070,128 @@ def case_long_stall():
     return case
 
 
+def case_order_after_reset():
+    case = Case("order_after_reset", "a core reset, then a request 1 to 4 ns before the 2^32 ns wrap and its copy "
+                                     "after it")
+
+    # Pairs, then every port falls silent
+    phase = case.phase(0x0123_4000, writes=[control(0x03, 0x01)])
+    lane = Lane(phase)
+    for index in range(3):
+        header = request_header(0x00, unique_address(800 + index), requester_id=0x0800, tag=index)
+        lane.pair(0, 1, 8 + 12 * index, 10, header)
+    lane.end(60, fill=FILL_SILENT)
+
+    # After the reset the merge has no reference, so the signed difference puts the request first
+    phase = case.phase(0xFFFF_FFEC, fresh=True, writes=[control(0x03, 0x01)], check_status=True)
+    phase.after_core_reset = True
+    lane = Lane(phase)
+    header = request_header(0x00, unique_address(810), requester_id=0x0801, tag=0x10)
+    insert = lane.send(0, 8, header, timestamp=0xFFFF_FFFC)
+    lane.send(1, 8, header, timestamp=0x0000_0003, origin=insert)
+    for index in range(3):
+        header = request_header(0x00, unique_address(811 + index), requester_id=0x0801, tag=0x11 + index)
+        lane.pair(0, 1, 24 + 12 * index, 10, header)
+    lane.end(80)
+    return case
+
+
+def idle_round(case, base, reference):
+    """Disable every port, then enable ports 0 and 1 with a request 2 ns before reference and its copy 1 ns after."""
+    phase = case.phase(reference - 2 - 16, writes=[control(0x00, 0x00), control(0x03, 0x01)], check_status=True)
+    lane = Lane(phase)
+    header = request_header(0x00, unique_address(base), requester_id=0x0900, tag=base & 0x3FF)
+    insert = lane.send(0, 8, header, timestamp=reference - 2)
+    lane.send(1, 8, header, timestamp=reference + 1, origin=insert)
+    for number in range(base + 1, base + 3):
+        header = request_header(0x00, unique_address(number), requester_id=0x0900, tag=number & 0x3FF)
+        lane.pair(0, 1, 24 + 12 * (number - base - 1), 10, header)
+    end = lane.end(200, fill=FILL_SILENT)
+    return (phase.base + 2 * end) & MASK32
+
+
+def cycle_round(case, start):
+    """Heads that each lie less than 2^31 ns after another, so that none leaves first by signed difference.
+
+    R = 0 then puts the request on port 0 and its copy on port 3 first. Those ports then jump past the
+    completions on ports 1 and 2 in two steps, so that every head leaves."""
+    phase = case.phase(start - 16, writes=[control(0x00, 0x00), control(0x0F, 0x01)], check_status=True)
+    lane = Lane(phase)
+    header = request_header(0x00, unique_address(920), requester_id=0x0920, tag=0x20)
+    insert = lane.send(0, 8, header)
+    lane.send(3, 18, header, origin=insert)
+    lane.send(1, 8, completion_header(0xC901), timestamp=start + 0x6000_0000)
+    lane.send(2, 8, completion_header(0xC902), timestamp=start + 0xC000_0000)
+    header = request_header(0x00, unique_address(921), requester_id=0x0920, tag=0x21)
+    lane.pair(0, 3, 24, 10, header)
+    for ports, slot, stamp in (((0, 3), 100, start + 0x6000_0040), ((0, 1, 3), 140, start + 0xC000_0040)):
+        for port in ports:
+            lane.send(port, slot, completion_header(0xCA00 | port, slot), timestamp=stamp)
+    for port in range(4):
+        lane.send(port, 200, completion_header(0xCB00 | port), timestamp=start + 0xC000_0000 + 2 * (200 - 8))
+
+
+def case_order_after_idle():
+    case = Case("order_after_idle", "no port takes part while the time base comes round to the merge's reference")
+
+    # Nulls on ports 0 and 1 for 200 ns in the 2^20 ns block 0x1A3, while ports 2 and 3 stay silent
+    block = 0x1A3 << 20
+    phase = case.phase(block + 0x4_0000, writes=[control(0x03, 0x00)])
+    for port in range(2):
+        phase.send(port, 0, 0, null=True)
+        phase.send(port, 100, 0, null=True, fill=FILL_SILENT)
+    for port in range(2, 4):
+        phase.send(port, 0, 0, null=True, fill=FILL_SILENT)
+
+    # Around the multiple of 2^20 ns that lies 2^20 to 2^21 ns before those nulls
+    last = idle_round(case, 900, block - (1 << 20))
+
+    # Around the reference that the last records before the ports were disabled give
+    idle_round(case, 910, (last & ~63) - 64)
+
+    # Four heads in a cycle, all later than the records before them
+    cycle_round(case, 0x3000_0010)
+    return case
+
+
+# The merged records of the join stand at this time, 2 ns after a multiple of 64 ns
+JOIN_TIME = 0x0345_6782
+JOIN_END_SLOT = 60
+
+
+def case_late_join():
+    case = Case("late_join", "ports that join 6 ns and 200 ns behind the merged records")
+
+    # Ports 0 and 1 pair, then hold their time
+    phase = case.phase(JOIN_TIME - 2 * JOIN_END_SLOT, writes=[control(0x03, 0x01)])
+    phase.markers()
+    lane = Lane(phase)
+    for index in range(2):
+        header = request_header(0x00, unique_address(950 + index), requester_id=0x0950, tag=index)
+        lane.pair(0, 1, 8 + 12 * index, 10, header)
+    lane.end(JOIN_END_SLOT, fill=FILL_HOLD)
+    for port in range(2, model.PORTS):
+        phase.transfers[port][-1].fill = FILL_SILENT
+
+    # Port 3 joins 6 ns behind and is near. Port 2 joins 200 ns behind, more than the reference trails the
+    # merged records, so it reads as far ahead and its request leaves after the copy. It stays in port 2's
+    # buffer while the other ports send, and no check depends on when the model lets it leave.
+    phase = case.phase(JOIN_TIME, writes=[control(0x0F, 0x0D)])
+    for port in range(2):
+        phase.send(port, 0, completion_header(0xC000 | port), fill=FILL_HOLD)
+    lane = Lane(phase)
+    near = request_header(0x00, unique_address(960), requester_id=0x0963, tag=3)
+    far = request_header(0x00, unique_address(961), requester_id=0x0962, tag=2)
+    near_insert = lane.send(3, 16, near, timestamp=JOIN_TIME - 6)
+    far_insert = lane.send(2, 16, far, timestamp=JOIN_TIME - 200)
+    lane.send(1, 24, near, origin=near_insert)
+    lane.send(1, 28, far, origin=far_insert)
+    header = request_header(0x00, unique_address(962), requester_id=0x0960, tag=0)
+    lane.pair(0, 1, 32, 12, header)
+    lane.end(80)
+    return case
+
+
 def case_reset_race():
     case = Case("reset_race", "a second reset across the quad FIFO reset handshake, in traffic that the bench builds")
     case.phase(0x0000_1000, mode=MODE_CHECK)
@@ -1075,7 +1201,10 @@ def case_reset_race():
 def main():
     cases = [case_workload(), case_pairing(), case_aging(), case_half_share(), case_stall(), case_core_reset(),
              case_tap_reset(), case_hclk_reset(), case_clock_stop(), case_wrap(), case_registers(), case_enable(),
-             case_long_stall(), case_reset_race()]
+             case_long_stall("long_stall", "2^31 + 2^20", (1 << 31) + (1 << 20), 0x0001_0000), case_reset_race(),
+             case_long_stall("stall_below_wrap", "2^32 - 2^19", (1 << 32) - (1 << 19), 0x0A04_0000),
+             case_long_stall("stall_below_two_wraps", "2^33 - 2^18", (1 << 33) - (1 << 18), 0x0A04_0000),
+             case_order_after_reset(), case_order_after_idle(), case_late_join()]
     for case in cases:
         write_case(case)
     return 0

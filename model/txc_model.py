@@ -352,7 +352,7 @@ class Table:
 
 # Merge
 
-REFERENCE_STEP = 1 << 20
+REFERENCE_STEP = 64
 
 
 def distance(stamp, reference):
@@ -361,26 +361,45 @@ def distance(stamp, reference):
 
 
 class MergeState:
-    """The last timestamps that left the merge since a core reset.
+    """The reference R that the records leaving the merge give, and the last of those records.
 
-    The reference is the multiple of 2^20 ns that lies 2^20 to 2^21 ns before a merged record, and zero until
-    that record exists. A decision takes it from the record decided two decisions before, or from the one just
-    before once the merge has waited a cycle, so the generator runs every case both ways."""
+    R is a merged record's timestamp rounded down to a multiple of 64 ns, minus 64 ns. It holds nothing after a
+    core reset and once no port takes part, until a record has left again. A decision takes R from the record
+    decided two decisions before, or from the one just before once the merge has waited a cycle, so the generator
+    runs every case both ways."""
 
     def __init__(self, behind=2):
         self.behind = behind
-        self.emitted = []
+        self.references = []
+        self.last = None
 
     def reference(self):
-        if len(self.emitted) < self.behind:
-            return 0
-        return ((self.emitted[-self.behind] & ~(REFERENCE_STEP - 1)) - REFERENCE_STEP) & MASK32
+        if len(self.references) < self.behind:
+            return None
+        return self.references[-self.behind]
 
     def previous(self):
-        return self.emitted[-1] if self.emitted else None
+        return self.last
 
     def push(self, timestamp):
-        self.emitted = self.emitted[-1:] + [timestamp & MASK32]
+        reference = ((timestamp & ~(REFERENCE_STEP - 1)) - REFERENCE_STEP) & MASK32
+        self.references = self.references[-1:] + [reference]
+        self.last = timestamp & MASK32
+
+    def lapse(self):
+        self.references = []
+
+    def restart(self):
+        self.references = [0] * self.behind
+
+
+def earliest(ready, stamps):
+    """The head that leaves first by the signed difference of timestamps alone, equal ones in port order."""
+    for port in ready:
+        if all(signed32(stamps[other] - stamps[port]) > 0 or (stamps[other] == stamps[port] and port < other)
+               for other in ready if other != port):
+            return port
+    return None
 
 
 def merge(port_lists, taking_part, state):
@@ -397,8 +416,17 @@ def merge(port_lists, taking_part, state):
             break
 
         # Ports that ran out of input are treated as holding a later head, as the idle nulls guarantee
-        reference = state.reference()
-        winner = min(ready, key=lambda port: (distance(port_lists[port][heads[port]].timestamp, reference), port))
+        stamps = {port: port_lists[port][heads[port]].timestamp for port in ready}
+        winner = None
+        if state.reference() is None:
+            winner = earliest(ready, stamps)
+
+            # Pick nothing from heads in a cycle, and order them after R = 0 from the next cycle on
+            if winner is None:
+                state.restart()
+        if winner is None:
+            reference = state.reference()
+            winner = min(ready, key=lambda port: (distance(stamps[port], reference), port))
         record = port_lists[winner][heads[winner]]
         heads[winner] += 1
         previous = state.previous()
@@ -428,6 +456,10 @@ class Block:
         if address == ADDR_CONTROL:
             self.port_enable = value & 0xFF
             self.port_role = (value >> 8) & 0xFF
+
+            # Drop the merge reference while no port takes part
+            if not self.port_enable:
+                self.merge_state.lapse()
         elif address == ADDR_TIMEOUT:
             exponent = value & 0x1F
             self.table.exponent = min(max(exponent, TIMEOUT_MIN), TIMEOUT_MAX)

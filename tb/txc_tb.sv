@@ -1236,7 +1236,7 @@ module txc_tb;
     report_throughput(0, "half_share_records_per_kcycle");
   endtask
 
-  task automatic run_pairing();
+  task automatic run_phases();
     for (int phase = 0; phase < phase_count; phase++) begin
       run_phase(phase);
     end
@@ -1258,12 +1258,6 @@ module txc_tb;
     finish_phase(1, 1'b0);
 
     run_phase(2);
-  endtask
-
-  task automatic run_wrap();
-    for (int phase = 0; phase < phase_count; phase++) begin
-      run_phase(phase);
-    end
   endtask
 
   task automatic run_enable();
@@ -1928,15 +1922,28 @@ module txc_tb;
   endtask
 
   // Long north stall
-  // The bench jumps the time base by 2^31 + 2^20 ns instead of holding pair_ready low that long.
+  // The bench jumps the time base by the stall's length instead of holding pair_ready low that long.
   localparam int STALL_CHECK_SLOTS = 5000;
 
   task automatic run_long_stall();
     logic [31:0] paired;
     logic [31:0] missed;
     logic [31:0] value;
+    logic [31:0] jump;
     int lookups;
     int first_slot;
+    int last;
+
+    // Find the jump that the last transfer of port 1 carries
+    last = -1;
+    for (int index = 0; index < stim_count[1]; index++) begin
+      if (stim_phase[1][index] == 0) begin
+        last = index;
+      end
+    end
+    jump = stim_timestamp[1][last] - stim_timestamp[1][last - 1]
+           - 32'(2 * (stim_slot[1][last] - stim_slot[1][last - 1]));
+    $display("[%0t] phase 0: the time base jumps by %0d ns modulo 2^32 during the stall", $time, jump);
 
     // Hold the north port over the pairs, the completion and the jump
     set_pair_ready(1'b0);
@@ -1986,6 +1993,18 @@ module txc_tb;
       fail($sformatf("OVERFLOW[0] reads %0d 10 us after the requests began", value));
     end
     finish_phase(1, 1'b0);
+  endtask
+
+  // Core reset alone between two phases, while every port is silent
+  task automatic run_order_after_reset();
+    run_phase(0);
+    core_rst_n = 1'b0;
+    $display("[%0t] core reset asserted for 50 ns", $time);
+    #50;
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    control_value = 16'h0000;
+    run_phase(1);
   endtask
 
   // Reset races
@@ -2271,7 +2290,7 @@ module txc_tb;
     reset_all();
     case (test_name)
       "workload": run_workload();
-      "pairing": run_pairing();
+      "pairing": run_phases();
       "aging": run_aging();
       "half_share": run_half_share();
       "stall": run_stall();
@@ -2279,11 +2298,16 @@ module txc_tb;
       "tap_reset": run_tap_reset();
       "hclk_reset": run_hclk_reset();
       "clock_stop": run_clock_stop();
-      "wrap": run_wrap();
+      "wrap": run_phases();
       "registers": run_registers();
       "enable": run_enable();
       "long_stall": run_long_stall();
+      "stall_below_wrap": run_long_stall();
+      "stall_below_two_wraps": run_long_stall();
       "reset_race": run_reset_race();
+      "order_after_reset": run_order_after_reset();
+      "order_after_idle": run_phases();
+      "late_join": run_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
