@@ -170,8 +170,9 @@ Findings
        merge, it holds none until the next record passes, and the heads are
        ordered by signed difference alone. Heads that span 2^31 ns can meet
        then only when ports join that far apart during one north stall, and
-       a cycle among them passes a null record stamped 0 instead of a head.
-     - bench run test=wrap
+       a cycle among them sets R to 0 within two core cycles, after which
+       the order is total.
+     - bench runs test=wrap, test=order_after_idle
    * - C3
      - A port is disabled in mid-traffic. Records written before its tap
        side sees the change stay in its FIFO, and when the port is enabled

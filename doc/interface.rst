@@ -348,8 +348,8 @@ That is timestamp order, also across the wrap, while the heads lie within
 the merge at times that far apart during one north stall, after a time in
 that stall with no port in the merge. Their order is then free. Where three
 or more such heads each lie less than 2^31 ns after another, no head leaves
-first, and the merge passes a null record from port 0 with timestamp 0 in its
-place.
+first. The merge then picks no record for two core cycles and sets R to 0,
+which orders the heads from then on.
 
 The order has these effects:
 

@@ -257,9 +257,10 @@ when its head leaves before that of every other port that takes part. Each
 port ANDs its seven results, and the winner's buffer is popped in the same
 cycle. While R is valid the order is total, so the heads cannot form a cycle
 and one port always wins. While it is not, heads that span 2^31 ns or more
-can form a cycle, and then no port wins and the output register takes an
-all-zero record, a null of port 0 stamped 0. The interface specification
-(Merge order) states when that can happen. Only the head timestamps, R and
+can form a cycle. No port then wins and the pick register stays empty. An
+empty pick sets R to 0 and marks it valid, so one port wins two cycles
+after the cycle formed. The interface specification (Merge order) states
+when that can happen. Only the head timestamps, R and
 its valid bit sit in registers that feed the comparators. The merge registers
 the one-hot winner and the slot it popped, and loads the record from that
 prefetch slot into its output register in the next cycle, so the 128-bit

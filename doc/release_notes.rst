@@ -46,9 +46,9 @@ ECO ``txc_eco1`` with release 1.1's, and the compact derivative
   kept on bits 31:6, so each of the eight near and far decisions compares
   26 bits. R holds no value after a core reset and while no port takes part
   in the merge. Until the next record leaves, the signed differences alone
-  order the heads, as in releases 1.0 to 1.2 but without their breaker for
-  a cycle among heads that span 2^31 ns. The rule, its limits and the
-  effect on ORDER_ERROR are in the interface specification (Merge order).
+  order the heads, as in releases 1.0 to 1.2, and a cycle among heads that
+  span 2^31 ns sets R to 0. The rule, its limits and the effect on
+  ORDER_ERROR are in the interface specification (Merge order).
 - FIFO reset handshake. A tap reset that started while the tap side was
   acknowledging a hold (for example 2.5 to 4.5 ns after core_rst_n rose, or a
   second tap reset 10.5 to 12.5 ns after the first ended) sent the tap side
@@ -122,13 +122,13 @@ Known weaknesses of release 1.3, besides those of the earlier releases:
   a port that joins more than 64 ns behind the others (outside the interface
   specification's 8 ns bound), waits almost 2^32 ns (4.3 s) of stream time,
   and its port drops the records that it captures meanwhile once its FIFO
-  is full. No test covers such a join.
+  is full. ``late_join`` checks that such a head waits, not for how long.
 - Until the first record leaves after a core reset or after a time with no
   port in the merge, heads that span 2^31 ns or more are not ordered by
   their distance. They can meet only when ports join that far apart during
-  one north stall in which, for a time, no port took part. A cycle among
-  three or more of them passes a null record from port 0 stamped 0 in place
-  of a head. No test covers this.
+  one north stall in which, for a time, no port took part. Their order is
+  then free, and a cycle among three or more of them costs two core cycles
+  in which no record is picked (``order_after_idle``).
 - After a stall longer than the timeout, the jump in stream time ends the
   table's entries under operations still queued, so up to about eight
   queued copies miss (one in ``long_stall``), as the aging rule allows.
@@ -137,7 +137,13 @@ Known weaknesses of release 1.3, besides those of the earlier releases:
   time base instead of waiting 2.1 s. ``reset_race`` sweeps only the second
   reset's phase, with the first always 0.5 ns after an hclk edge. The
   model's reference is checked at one and two records back, not at
-  mixtures of the two.
+  mixtures of the two. The model lets R lapse only when a CONTROL write
+  disables every port, not when the ports leave the merge by tap resets or
+  stopped tap clocks, and no test covers those. The stall tests judge the
+  pairs and OVERFLOW 10 us after the stall. No mutant of the sign-off
+  command's draw lies in the reference logic, which three hand-made faults
+  (R kept with no port in the merge, R without its lag, a record passed for
+  heads in a cycle) showed the new tests to catch.
 
 Release 1.2
 -----------

@@ -27,6 +27,8 @@ module txc_merge #(
   logic [PORTS-1:0] drain;
   logic all_heads;
   logic any_part;
+  logic pick_taken;
+  logic cycle;
   logic emit;
   logic pick_valid;
   logic [PORTS-1:0] pick_port;
@@ -37,21 +39,22 @@ module txc_merge #(
   txc_pkg::record_t [PORTS*PREFETCH_DEPTH-1:0] picked_terms;
   txc_pkg::record_t picked_record;
   logic [31:0] previous_timestamp;
-  logic [31:20] reference;
+  logic [31:6] reference;
+  logic reference_valid;
   logic emitted_before;
   logic check_order;
   logic signed [31:0] order_difference;
 
-  // Order the heads by their distance after a reference 2^20 to 2^21 ns
-  // behind the merged records. A signed difference between heads alone would
-  // let fresh heads more than 2^31 ns ahead shut out an old head after a long
-  // stall. A head at a distance of 2^31 or more is far and leaves after every
-  // near one. The reference is a multiple of 2^20 ns, so bits 31:20 decide.
+  // Order the heads by their distance after a reference R that trails the
+  // last merged record by 64 to 127 ns. A head at a distance of 2^31 or more
+  // is far and leaves after every near one. R is a multiple of 64 ns, so
+  // bits 31:6 decide. After a core reset and while no port takes part, R
+  // holds nothing and every head is near.
   for (genvar port = 0; port < PORTS; port++) begin : g_far
-    logic [31:20] distance;
+    logic [31:6] distance;
 
-    assign distance = head_timestamp[port][31:20] - reference;
-    assign far[port] = distance[31];
+    assign distance = head_timestamp[port][31:6] - reference;
+    assign far[port] = reference_valid & distance[31];
   end
 
   // Compare every pair of heads at once; where both are near or both far, their signed difference is exact
@@ -73,8 +76,8 @@ module txc_merge #(
 
   assign all_heads = &(head_valid | ~take_part);
   assign any_part = |take_part;
-  assign pick_move = pick_valid & (~merge_valid | merge_ready);
-  assign pick_hold = pick_valid & ~pick_move;
+  assign pick_move = pick_taken & (~merge_valid | merge_ready);
+  assign pick_hold = pick_taken & ~pick_move;
   assign emit = all_heads & any_part & ~pick_hold;
 
   // Empty the buffers of ports that do not take part, except while a slot of theirs is held
@@ -103,6 +106,12 @@ module txc_merge #(
       end
     end
   end
+
+  // Heads that span 2^31 ns or more can form a cycle while R holds nothing.
+  // No head wins then, and the pick is empty, so R is set to zero, which
+  // orders them from the next choice on.
+  assign pick_taken = pick_valid & (|pick_port);
+  assign cycle = pick_valid & ~(|pick_port);
 
   // Keep the picked slot while the output register cannot take its record
   assign keep = {PORTS{pick_hold}} & pick_port;
@@ -144,12 +153,21 @@ module txc_merge #(
     previous_timestamp <= merge_record.timestamp;
   end
 
-  // Start the reference at zero, so that the order is total from the first record
+  // Take R from each record that leaves, rounded down to a multiple of 64 ns,
+  // minus 64 ns, modulo 2^32. R lapses while no port takes part.
+  always_ff @(posedge core_clk) begin
+    if (pick_move) begin
+      reference <= picked_record.timestamp[31:6] - 1'b1;
+    end else if (cycle) begin
+      reference <= '0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      reference <= '0;
-    end else if (pick_move) begin
-      reference <= picked_record.timestamp[31:20] - 1'b1;
+      reference_valid <= 1'b0;
+    end else begin
+      reference_valid <= any_part & (reference_valid | pick_move | cycle);
     end
   end
 
