@@ -85,28 +85,21 @@ known surviving mutants below). To fit the limit of twelve bench runs, a run
 may now list tests, such as ``+test=wrap,long_stall``, each started from a
 full reset.
 
-Release 1.3 is **not signed off**. The first layout trial, r54
-(``runs/r54_mend_trial.rst``), filled 54.02% of the block's frozen core,
-over the floorplan's 53% within one point, and the reference was cut to
-bits 31:20, which gives 53.44%. Run r56 (``runs/r56_mend.rst``) took that
-RTL to the block's GDS, where its ECO stage's own reroute left func setup
-at -0.6 ps and four slew misses. The ECO stage now repairs to margins
-against that reroute, and a trim stage after it swaps cells on a setup
-path that still fails to their LVT twins, which needs no new wires. With
-them, run r59 (``runs/r59_mend.rst``) gave the block setup +12.8 ps and
-hold +4.7 ps at sign-off, and every own check passed, but the sign-off
-command failed on one clock edge of 69.0 ps at TT against 60 ps, at a
-register on the wire from its leaf buffer to a FIFO clock pin 56 um away.
-The ECO stage now moves such a macro pin to a leaf buffer of its own at
-every level, as the derivative's did since release 1.2; that has not been
-through sign-off yet. The derivative came out of its ECO stage in r59 at
--57.2 ps, on the core reset's path into port 4's write-pointer
-synchronizer, which carries a hold delay cell meant for the pointer's
-crossing, and with four slew misses of under 1 ps; neither is mended. The
-1.1 ECO has not been run on the new block database. These items stand in
-``tb/pending``. Until one run of each level gives SIGNOFF PASS with every
-own check passing, the signed-off databases are those of releases 1.0 to
-1.2, which have the two faults.
+Release 1.3 is **not signed off**. Run r61
+(``runs/r61_merge_reference.rst``) built the block from synthesis with this
+release's RTL, which fills 53.88% of the frozen core. The sign-off command passed every check that
+it measures on the block (setup +14.3 ps, hold +7.6 ps, worst clock edge
+48.2 ps at TT) and failed only on a pending row left from r59 with nothing
+under it; run again on the same database without that row, it read SIGNOFF PASS with 28 checks passed. Every own check passed. The 1.1
+ECO on that database had not ended when these notes were written. The derivative reached global
+routing in r61 (func setup +1.2 ps) and was not routed. In r59 its core
+reset path into port 4's write-pointer synchronizer, which carried a hold
+delay cell meant for the pointer's crossing, lost 57.2 ps after routing,
+and four scan-enable pins were up to 0.9 ps over the slew limit. Neither has
+a mend in the flow yet, and both stand in ``tb/pending``. Until one run of
+each level gives SIGNOFF PASS with every own check passing, the signed-off
+databases are those of releases 1.0 to 1.2, which have the first two faults
+above.
 
 Known weaknesses of release 1.3, besides those of the earlier releases:
 

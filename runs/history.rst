@@ -109,6 +109,14 @@ table (``index.rst``).
        edge of 69.0 ps at TT, at a register on the wire to a FIFO clock
        pin; every own check passed. The derivative's ECO stage left
        -57.2 ps and four slew misses.
+   * - r61
+     - ``6e9ce76``
+     - the block of release 1.3 with the merge reference on bits 31:6,
+       from synthesis in a clean clone with an empty build folder: every
+       check that the sign-off command measures passed (setup +14.3 ps,
+       hold +7.6 ps, worst clock edge 48.2 ps), and it failed only on the
+       pending row of r59's clock edge; run again at ``7f2446a`` without that row, it read SIGNOFF PASS with 28 checks passed, and every own check passed. The derivative
+       reached global routing.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

@@ -255,9 +255,27 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r62 (``r61_merge_reference.rst``)
+     - 7f2446a with ``r62_reset_guard.patch`` (clean clone; r61's build folder of the derivative, run again from the floorplan)
+     - txc_compact to global routing with the trial flow change for its reset paths
+     - +1.0 at global routing
+     - 0
+     - +0.2 (func), +5.6 (shift) at global routing
+     - 0 congested gcells
+     - not run
+     - 10,479.6 at global routing
+   * - r61 (``r61_merge_reference.rst``)
+     - 6e9ce76 (clean clone, empty build folder), sign-off again at 7f2446a
+     - txc: synthesis to GDS, sign-off, views and own checks; the 1.1 ECO after them; txc_compact to global routing
+     - txc +3.5 at global routing, +3.1 routed, +14.3 after its ECO stage and at sign-off; txc_compact +1.2 at global routing
+     - 0 (both levels)
+     - txc +7.6 at sign-off, txc_compact +1.7 (func) and -3.4 (shift) at global routing
+     - 0 congested gcells (both levels)
+     - 0 router violations (txc, both routes)
+     - 10,567.9 (txc), 10,473.6 at global routing (txc_compact)
    * - r60
      - 85c4d6d (copy of r56's build folder of the block, from the ECO stage on)
-     - the block's ECO stage with the macro clock split, then its trim, final database, sign-off, views, own checks and the 1.1 ECO; running when this table was last written, no result recorded
+     - the block's ECO stage with the macro clock split; its repair split three macro clock pins, and the run was cut off in the stage's reroute when its machine was shut down, so no result
      - not reached
      - not reached
      - not reached
@@ -633,9 +651,20 @@ then failed only on one clock edge of 69.0 ps at TT, set by a FIFO clock
 pin at the far end of a leaf, and every own check passed. In the same run
 the derivative was routed and went through its ECO stage, which left
 -57.2 ps on a reset path through a hold delay cell and four slew misses of
-under 1 ps. r60 runs the block again from its routed database with the
-macro clock split of ``85c4d6d``; it had not reached a result when these
-records were written.
+under 1 ps. r60 ran the block again from its routed database with the
+macro clock split of ``85c4d6d`` and was cut off in its ECO stage's reroute
+when its machine was shut down.
+
+r61 (``r61_merge_reference.rst``) built the block from synthesis with the
+merge reference of ``6e9ce76`` (bits 31:6, no value after a core reset or
+while no port takes part). Its sign-off command passed every check that it measures and
+failed only on the pending row of r59's clock edge, and every own check
+passed; run again at ``7f2446a`` without that row, it read SIGNOFF PASS. The derivative reached global routing
+beside it. r62 took the derivative to global routing again with a trial
+change to the hold and global-route stages for its reset paths
+(``r62_reset_guard.patch``, not in the flow, recorded in
+``r61_merge_reference.rst``): none of the 20 worst func paths at global
+routing starts at a reset synchronizer any more, and it was not routed.
 
 r52 (``r52_release12.rst``) is the release run ``make signoff
 THREADS=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` of commit ``5c2d7e0``

@@ -24,13 +24,16 @@ floorplan, with the same flow scripts.
 | 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
 | 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` and the block's own checks, but not the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
-| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: the RTL passes the sign-off command's lock, design, bench, coverage and mutants groups; in run r59 the block read `SIGNOFF FAIL txc: 27 passed; failed: clocks` (one clock edge of 69.0 ps at TT against 60 ps) with setup +12.8 ps, hold +4.7 ps and every own check passed, and the derivative came out of its ECO stage at -57.2 ps with four slew misses of under 1 ps; the 1.1 ECO has not been run on the mended block; the open items are in `tb/pending` | r59, `82dbc44` (`runs/r59_mend.rst`); earlier trials r54 and r56 (`runs/r54_mend_trial.rst`, `runs/r56_mend.rst`) |
+| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: in run r61 the block passed every check that the sign-off command measures (setup +14.3 ps, hold +7.6 ps, worst clock edge 48.2 ps at TT) and every own check, and failed only on a pending row left from r59 with nothing under it; run again on the same database without that row, it read `SIGNOFF PASS txc: 28 passed`; the 1.1 ECO on that block database was running when this commit was made; the derivative reached global routing (+1.2 ps) and was not routed, and its r59 misses (a reset path at -57.2 ps after routing, four slew misses under 1 ps) have no mend in the flow; the open items are in `tb/pending` | r61, `6e9ce76` and `7f2446a` (`runs/r61_merge_reference.rst`); earlier runs r54 to r59 of the first mend (`runs/r59_mend.rst`) |
 
 This commit's RTL, bench and scripts build release 1.3, which mends two
-faults that the RTL of releases 1.0 to 1.2 has: a port shut out of the
+faults that the RTL of releases 1.0 to 1.2 has (a port shut out of the
 merge after a north stall of more than 2^31 ns, and a quad deadlocked by a
-tap reset inside its FIFO reset handshake (`doc/release_notes.rst`,
-Release 1.3). The databases of releases 1.0 to 1.2 are built by checking
+tap reset inside its FIFO reset handshake) and two faults of the merge's
+first mend (a port shut out after a stall just short of a multiple of
+2^32 ns, and the first records after a core reset or an idle merge leaving
+newest first). They are described in the release notes
+(`doc/release_notes.rst`, Release 1.3). The databases of releases 1.0 to 1.2 are built by checking
 out the commits above.
 
 The flow scripts are shared by the levels since commit `72c6ca4`. r52 is
@@ -50,38 +53,35 @@ r47 (commit `17035c5`, `runs/r47_release12.rst`), in which the block and
 the 1.1 ECO read SIGNOFF PASS with the same final DEFs as r40 and r48
 (`runs/r40_reference.rst`). The open items are listed in `tb/pending`, the
 list that the lock gives (its first row, key `*`, describes the list); it
-holds the three misses of release 1.3 that run r59 found, each with its
-figure and cause. This commit's flow has mends for the block's clock edge
-(`85c4d6d`, the ECO stage moves a macro clock pin off a slow leaf at every
-level) but no run of it has reached sign-off; the derivative's reset path
-and slew misses have no mend yet. The weaknesses of every release, and the limits that matter at chip level, are listed in the
+holds the two misses of the derivative that run r59 found, each with its
+figure and cause. The weaknesses of every release, and the limits that matter at chip level, are listed in the
 release notes (`doc/release_notes.rst`). How to connect and time the block
 is in the integration guide (`doc/integration.rst`), and the history of the
 runs in `runs/history.rst`.
 
-The figures below are those of releases 1.0 and 1.2. Release 1.3 has no
-sign-off figures yet; the block's figures of run r59, which failed one
-clock check, are in `runs/r59_mend.rst`.
+The figures below are those of releases 1.0 and 1.2 and of the block of
+release 1.3 in run r61 (commit `6e9ce76`, its sign-off command run again at
+`7f2446a`), which is signed off as a level.
 
-| target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r52) |
-|---|---|---|---|
-| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +5.3 / +6.4 / +5.0 ps |
-| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +42.0 / +22.1 / +5.1 ps |
-| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +423.9 / +42.0 ps |
-| slew, capacitance, fanout | within the library's limits | met (sign-off) | met (sign-off; worst SE slew 0.3002 ns at FF) |
-| clock edges | at most 60 ps at TT | 47.9 ps | 52.2 ps |
-| hold buffers | at most 8% of cell area | 4.63% | 4.78% |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 315.3 ps at SS |
-| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 59.8 ps (tap_b_clk, SS) |
-| starting utilization, aspect | 53%, 1.2:1 (block); die at most 22,050 um2 at 1.2:1 (derivative) | 53.32%, 1.199:1 | 62.51%, 1.200:1, die 22,015.9 um2 |
-| SLVT share | at most 32% of cells | 2.42% | 2.17% |
-| routing layers | M1 to M7, M8 and M9 power only | met | met |
-| static IR drop | at most 3% per rail | 1.23% | 1.23% |
-| record-to-pair latency | at most 7 cycles | 6, 7 behind another operation | 6, 7 behind another operation |
-| sustained throughput | at least 980 records per 1,000 cycles | 1000 | 1000 |
-| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 | 61,027 (the 1.1 RTL) |
+| target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r52) | txc, 1.3 (r61) |
+|---|---|---|---|---|
+| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +5.3 / +6.4 / +5.0 ps | +14.3 / +23.5 / +17.4 ps |
+| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +42.0 / +22.1 / +5.1 ps | +42.6 / +22.9 / +7.6 ps |
+| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +423.9 / +42.0 ps | +481.2 / +42.6 ps |
+| slew, capacitance, fanout | within the library's limits | met (sign-off) | met (sign-off; worst SE slew 0.3002 ns at FF) | met (sign-off; worst SE slew 0.3175 ns at FF) |
+| clock edges | at most 60 ps at TT | 47.9 ps | 52.2 ps | 48.2 ps |
+| hold buffers | at most 8% of cell area | 4.63% | 4.78% | 4.66% |
+| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 315.3 ps at SS | 318.0 ps at SS |
+| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 59.8 ps (tap_b_clk, SS) | 52.8 ps (tap_a_clk, SS) |
+| starting utilization, aspect | 53%, 1.2:1 (block); die at most 22,050 um2 at 1.2:1 (derivative) | 53.32%, 1.199:1 | 62.51%, 1.200:1, die 22,015.9 um2 | 53.88%, 1.199:1 |
+| SLVT share | at most 32% of cells | 2.42% | 2.17% | 2.44% |
+| routing layers | M1 to M7, M8 and M9 power only | met | met | met |
+| static IR drop | at most 3% per rail | 1.23% | 1.23% | 1.23% |
+| record-to-pair latency | at most 7 cycles | 6, 7 behind another operation | 6, 7 behind another operation | 6, 7 behind another operation |
+| sustained throughput | at least 980 records per 1,000 cycles | 1000 | 1000 | 1000 |
+| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 | 61,027 (the 1.1 RTL) | 62,229 synthesized cells at `PREFETCH_DEPTH` 2 |
 
-Power (80.0 mW and 79.6 mW at TT), IR drop and every timing figure on a path
+Power (80.0 mW, 79.6 mW and 80.4 mW at TT), IR drop and every timing figure on a path
 through a memory macro are estimates, because the memories have only a
 typical view. The 1.1 ECO's figures are in the release notes.
 
