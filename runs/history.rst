@@ -112,7 +112,7 @@ table (``index.rst``).
    * - r61
      - ``6e9ce76``
      - the block of release 1.3 with the merge reference on bits 31:6,
-       from synthesis in a clean clone with an empty build folder: every
+       from synthesis in a clean clone with a build folder of its own: every
        check that the sign-off command measures passed (setup +14.3 ps,
        hold +7.6 ps, worst clock edge 48.2 ps), and it failed only on the
        pending row of r59's clock edge; run again at ``7f2446a`` without that row, it read SIGNOFF PASS with 28 checks passed, and every own check passed. The derivative

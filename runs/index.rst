@@ -256,7 +256,7 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not kept
    * - r62 (``r61_merge_reference.rst``)
-     - 7f2446a with ``r62_reset_guard.patch`` (clean clone; r61's build folder of the derivative, run again from the floorplan)
+     - 6e9ce76 with ``r62_reset_guard.patch`` (clean clone; r61's build folder of the derivative, run again from the floorplan)
      - txc_compact to global routing with the trial flow change for its reset paths
      - +1.0 at global routing
      - 0
@@ -265,7 +265,7 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - 10,479.6 at global routing
    * - r61 (``r61_merge_reference.rst``)
-     - 6e9ce76 (clean clone, empty build folder), sign-off again at 7f2446a
+     - 6e9ce76 (clean clone, build folder with only an earlier synthesis), sign-off again at 7f2446a
      - txc: synthesis to GDS, sign-off, views and own checks; the 1.1 ECO after them; txc_compact to global routing
      - txc +3.5 at global routing, +3.1 routed, +14.3 after its ECO stage and at sign-off; txc_compact +1.2 at global routing
      - 0 (both levels)

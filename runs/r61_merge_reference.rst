@@ -4,8 +4,9 @@ Merge reference on bits 31:6: the block from synthesis to sign-off
 Run r61 builds the block from synthesis with the merge of ``6e9ce76``, whose
 reference R keeps bits 31:6 of the last merged record and holds no value
 after a core reset or while no port takes part (interface specification,
-Merge order). It ran in a clean clone with an empty build folder of its
-own, on 11 threads to GDS (``make gds THREADS=11``), then ``make
+Merge order). It ran in a clean clone with a build folder of its own, which
+held only an earlier synthesis of the block (made again, since its inputs
+differed), on 11 threads to GDS (``make gds THREADS=11``), then ``make
 signoff-level THREADS=14 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` and ``make
 signoff-eco1``. The derivative ran beside it on 4 threads, niced, to global
 routing (``make compact-grt``), and waited there, since the routes take
@@ -22,15 +23,16 @@ placement read::
   core_clk   WNS    -91.0 ps  TNS    -4340.2 ps
   u_front.u_merge.reference[11]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_R)  927.43 1018.47  -91.04 (VIOLATED)
 
-The run was stopped and started again with the check moved to the
-registered pick (an empty pick sets R to 0), which is the RTL of
+An earlier start, with the merge before that check, had been stopped in
+the tree stage when the check was added. The run was stopped again and
+started a third time with the check moved to the registered pick (an empty pick sets R to 0), which is the RTL of
 ``6e9ce76``. Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - r59 (R on bits 31:20)
+     - r56 to the routed block, r59 (R on bits 31:20)
      - r61 (R on bits 31:6)
    * - synthesized cells
      - 61,129
@@ -165,8 +167,8 @@ core (62.5% +- 1 point). It reached global routing with::
   core_clk   setup WNS      1.2 ps  TNS        0.0 ps  hold WNS      1.7 ps  (after global routing)
   scan_clk   setup WNS    406.1 ps  TNS        0.0 ps  hold WNS     -3.4 ps  (shift, after global routing)
 
-The worst func paths at global routing run from the core reset
-synchronizer to the table's group clock gates (+1.2 to +1.7 ps). Its
+Four of its six worst func paths at global routing run from the core
+reset synchronizer to the table's group clock gates (+1.2 to +1.7 ps). Its
 detailed route and ECO stage were not run; the reset path that r59 lost
 after routing has no mend in the flow yet.
 
@@ -184,8 +186,8 @@ stages[2] | scan_mode``). In r59's databases that path read +35.2 ps after
 the tree, -109.8 ps after the hold stage, -16.8 ps at global routing and
 -69.6 ps routed.
 
-``r62_reset_guard.patch`` is a trial change to the flow, not applied in
-this commit. It lists the nets driven by a gate of two or more inputs with
+``r62_reset_guard.patch`` is a trial change to the flow, not applied to
+it. It lists the nets driven by a gate of two or more inputs with
 less than 150 ps of func setup slack and keeps the shift hold repairs off
 them (the delay cell then goes on the crossing's own branch), gives the
 paths from the reset synchronizer registers 50 ps more setup margin during
@@ -195,12 +197,13 @@ trials on r59's databases. On r59's tree database the change took the worst
 core reset path at global routing from -16.8 to +61.4 ps, with hold buffers
 at 4.81% of cell area (4.80% before).
 
-Run r62 applied it to this commit's derivative in a clean clone, from the
-floorplan (4 threads, niced):
+Run r62 applied it to the derivative of ``6e9ce76`` in a clean clone with
+r61's build folders of the derivative and the 1.1 netlist copied in, from
+the floorplan on (4 threads, niced):
 
 ::
 
-  hold stage: 7397 nets kept free of delay cells
+  7397 nets kept free of delay cells                                          (hold stage)
   setup repair: 10 ps margin, 50 ps more on the paths from 24 reset synchronizer registers
   core_clk   setup WNS      1.0 ps  TNS        0.0 ps  hold WNS      0.2 ps   (func, after global routing)
   scan_clk   setup WNS    404.5 ps  TNS        0.0 ps  hold WNS      5.6 ps   (shift, after global routing)
