@@ -41,6 +41,11 @@ define update_stamp
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
 endef
 
+# Hash the part of a design description that synthesis reads, so that a change
+# of the bench's runs alone reruns no stage
+# $(call synth_keys,DESIGN_JSON)
+synth_keys = $(shell python3 -c 'import json, hashlib, sys; d = json.load(open(sys.argv[1])); print(hashlib.sha256(json.dumps([d["top"], d["files"], d.get("inc")]).encode()).hexdigest()[:16])' $(1))
+
 # Run a stage with its log, and show the log's end when it fails
 # $(call run_logged,LOG,COMMAND)
 define run_logged
@@ -53,7 +58,7 @@ endef
 # The compact derivative takes the netlist of release 1.1, which its rules below copy.
 ifneq ($(LEVEL),txc_compact)
 $(STAMP_DIR)/synth.sum: FORCE
-	$(call update_stamp,$@,design.json $(RTL_FILES) $(FLOW_COMMON) flow/synth.tcl flow/abc_delay.script,PREFETCH_DEPTH=$(PREFETCH_DEPTH))
+	$(call update_stamp,$@,$(RTL_FILES) $(FLOW_COMMON) flow/synth.tcl flow/abc_delay.script,PREFETCH_DEPTH=$(PREFETCH_DEPTH) design=$(call synth_keys,design.json))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	$(call run_logged,$(LOG_DIR)/1_synth.log,$(YOSYS) -c flow/synth.tcl)

@@ -11,6 +11,7 @@
     "rtl/txc_ingress_write.sv",
     "rtl/txc_ingress_read.sv",
     "rtl/txc_quad_write_control.sv",
+    "rtl/txc_quad_wait.sv",
     "rtl/txc_quad_read_control.sv",
     "rtl/txc_prefetch.sv",
     "rtl/txc_merge.sv",
@@ -90,16 +91,16 @@
     "plusargs": [
       "+test=workload",
       "+test=pairing",
-      "+test=aging",
+      "+test=aging,aging_in_queue",
       "+test=half_share",
       "+test=stall",
       "+test=core_reset,order_after_reset",
       "+test=tap_reset,reset_race",
       "+test=hclk_reset",
       "+test=clock_stop",
-      "+test=wrap,long_stall,stall_below_wrap,stall_below_two_wraps",
+      "+test=wrap,long_stall,stall_below_wrap,stall_below_two_wraps,stall_short_of_wrap,stall_short_of_two_wraps",
       "+test=registers",
-      "+test=enable,late_join,order_after_idle"
+      "+test=enable,late_join,order_after_idle,join_in_stall,rejoin_in_stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -109,7 +109,8 @@ set_false_path -hold -from $scan_inputs
 # Clock domain crossings
 # Bound each crossing to one core period instead of timing it between unrelated
 # clocks. Write pointers, overflow counts and the clock toggle of quad A enter
-# core through two-flop synchronizers (Gray coded where multi-bit).
+# core through two-flop synchronizers (Gray coded where multi-bit), and so does
+# each port's long wait flag.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks tap_a_clk] -to [get_clocks core_clk]
 # Synchronizers absorb any early arrival, so hold is not checked on this crossing
 set_false_path -hold -from [get_clocks tap_a_clk] -to [get_clocks core_clk]

@@ -108,11 +108,12 @@ Findings
      - medium
      - The merge orders heads by their distance after a reference that
        trails the merged records by 64 to 127 ns, and a head 2^31 ns or
-       more past it leaves after every nearer head. The records that waited
-       through a stall of any length leave first, except after a stall
-       within a few hundred ns below a multiple of 2^32 ns, which holds a
-       waiting port back for a few hundred ns at most. ORDER_ERROR is set
-       when a record leaves older than the one before it.
+       more past it leaves after every nearer head. A quad whose FIFOs the
+       merge leaves unread for 2^30 ns of the time base raises a long wait.
+       The records then held in the block leave before any that arrive later,
+       and the reference lapses once they have left, so the records
+       captured after a stall of any length are ordered among themselves.
+       ORDER_ERROR is set when a record leaves older than the one before it.
      - bench runs test=wrap, test=long_stall
    * - R10
      - The 84 um ways cannot sit in the north half of a 129 um core, and a
@@ -166,12 +167,12 @@ Findings
      - high
      - The merge orders heads by their distance after the reference of
        R9, which is a total order, so no cycle can form while the reference
-       holds a value. After a core reset, or a cycle with no port in the
-       merge, it holds none until the next record passes, and the heads are
-       ordered by signed difference alone. Heads that span 2^31 ns can meet
-       then only when ports join that far apart during one north stall, and
-       a cycle among them sets R to 0 within two core cycles, after which
-       the order is total.
+       holds a value. After a core reset, a cycle with no port in the merge,
+       or the records held at a long wait, it holds none until the next
+       record passes, and the heads are ordered by signed difference alone.
+       Heads that span 2^31 ns can meet then only among the records held at
+       a long wait, and a cycle among them sets R to 0 within two core
+       cycles, after which the order is total.
      - bench runs test=wrap, test=order_after_idle
    * - C3
      - A port is disabled in mid-traffic. Records written before its tap
@@ -252,8 +253,10 @@ whole table. The scrub and its table slot are gone.
        clear with their old epochs, and one of them can stay live for up to
        one more timeout.
      - low
-     - An insert whose timestamp is a timeout or more behind stream time
-       when it runs writes an entry that is not live.
+     - An insert whose entry would already not be live when it runs (a
+       timeout or more behind stream time, or four quarters behind it)
+       writes an entry that is not live, also for the next operation on its
+       set.
      - bench run test=aging
    * - A4
      - TIMEOUT is written in mid-traffic. Stored epochs were counted in the

@@ -232,10 +232,11 @@ after a reset, must not trail the ports already in it by more than 8 ns
 port that trails further can join with a head older than the last record that
 left the merge. If the head lies up to 64 ns behind that record, it leaves
 next, which sets ORDER_ERROR and ends every entry and loss mark. If it lies
-more than about 128 ns behind, it waits almost 2^32 ns (4.3 s) of stream time
-(see Merge order), and between the two R decides. A port that joins more than
-64 ns behind the others can therefore lose the records that it captures for
-up to 4.3 s, once its FIFO is full, and OVERFLOW counts them.
+more than about 128 ns behind, it waits almost 2^32 ns (4.3 s) of stream time,
+or about 2^30 ns (1.07 s) where no other port of its quad is in the merge
+(see Merge order), and between the two R decides. A port that joins more
+than 64 ns behind the others can therefore lose the records that it captures
+for up to 4.3 s, once its FIFO is full, and OVERFLOW counts them.
 
 The header carries DW0 in capN_header[95:64], DW1 in [63:32] and DW2 in
 [31:0], each DW with the PCIe bit numbering (bit 31 of a DW is bit 7 of its
@@ -339,49 +340,71 @@ becomes that record's timestamp rounded down to a multiple of 64 ns, minus
 R from before it, so while the merge chooses a record in every cycle, R
 belongs to the last record but one.
 
-R holds no value after a core reset, and it lapses in every core cycle in
-which no port takes part in the merge. Until a record passes to the output
-register while a port takes part, the heads are ordered by the signed 32-bit
+R holds no value after a core reset. It lapses in every core cycle in which
+no port takes part in the merge, and when the records held at the end of a
+long wait have left (below). Until a record passes to the output register
+while a port takes part, the heads are ordered by the signed 32-bit
 difference of their timestamps alone, with equal timestamps in port order.
 That is timestamp order, also across the wrap, while the heads lie within
-2^31 ns of each other. Heads further apart can meet then only when ports join
-the merge at times that far apart during one north stall, after a time in
-that stall with no port in the merge. Their order is then free. Where three
+2^31 ns of each other. Heads further apart can meet then only among the
+records held at the end of a long wait. Their order is then free. Where three
 or more such heads each lie less than 2^31 ns after another, no head leaves
 first. The merge then picks no record for two core cycles and sets R to 0,
 which orders the heads from then on.
+
+Each quad watches how long its FIFOs take no record. A quad starts a long
+wait when its FIFOs turn away a transfer (a record or a null) of one of its
+enabled ports that is stamped 2^30 ns (1.07 s) or more, modulo 2^32, after
+the last record that one of them took, at least 15 tap cycles after that
+record. The long wait ends when one of the quad's FIFOs takes a record. While
+the merge runs, a FIFO takes a null at least whenever it is empty, so a quad
+starts a long wait only in a north stall of about 2^30 ns or more, or when
+the only port of the quad in the merge has a head left behind (see Capture
+ports).
+
+When a quad with a port in the merge starts a long wait, the records that
+the ports hold in their FIFOs and prefetch buffers when the merge next
+chooses a record are held records. In a north stall that is when the stall
+ends. The held records leave before every record that reaches a FIFO after
+that choice. They are chosen by the order above, while each port whose head
+is a later record waits, although the port is in the merge. Once no port in
+the merge has a held record at its head, R lapses, so the records that
+follow are ordered as after a core reset. A long wait that starts while held
+records leave is taken up once they have left, in the same way.
 
 The order has these effects:
 
 * In normal traffic every head lies at or after R and far less than 2^31 ns
   after it, so records leave in timestamp order, also across the wrap at
-  2^32 ns.
+  2^32 ns. No quad starts a long wait.
 * A head that lies up to 64 ns behind the last merged record is still at or
   after R, so it leaves first, and so can one up to 127 ns behind, depending
   on R. It is then older than the record before it, which sets ORDER_ERROR.
   A head further behind has a distance close to 2^32. It leaves after the
   heads of the other ports until stream time has come round to it modulo
-  2^32, almost 2^32 ns (4.3 s) later. Its port's FIFO fills in the meantime,
-  and the records that the port captures are dropped and counted in
-  OVERFLOW.
+  2^32, almost 2^32 ns (4.3 s) later, or until its quad starts a long wait.
+  Its port's FIFO fills in the meantime, and the records that the port
+  captures are dropped and counted in OVERFLOW.
 * A north stall (pair_ready low) of any length, 2^31 ns and more included,
   shuts no port out. During the stall the FIFOs fill and drop records as
-  described under Pair port. After it, the records that waited through it
-  leave before those captured after it, except after a stall whose length
-  lies within a few hundred ns below a multiple of 2^32 ns (4.295 s). Then
-  the fresh records that lie, modulo 2^32, between R and a waiting head
-  leave before that head. They lie up to about 128 ns plus the age spread of
-  the waiting records behind it. The waiting port waits until the fresh
-  records have reached its head, a few hundred ns at most, and drops what it
-  captures in that time.
+  described under Pair port. After a stall shorter than 2^30 ns, the records
+  that waited through it and those captured after it lie within 2^31 ns of
+  each other and leave in timestamp order. In a longer stall the quads with
+  ports in the merge start long waits. The records held at the end of the stall
+  leave first, in timestamp order while they lie within 2^31 ns of each
+  other; ports that joined the merge during the stall at times 2^31 ns or
+  more apart hold records whose order is free. The records captured after the
+  stall then leave in timestamp order. A port drops records only while its
+  FIFO is full: during the stall, and after it until its held records have
+  left.
 
 ORDER_ERROR is set when a record leaves the merge whose timestamp minus that
 of the record before it, as a signed 32-bit number, is negative. It does not
-use R. Where a record captured after a stall leaves right after one captured
-before it and lies 2^31 to 2^32 ns after that record, modulo 2^32, it
-therefore reads as older and sets ORDER_ERROR although the order was kept.
-This is the case after a stall whose length modulo 2^32 ns lies between
-about 2^31 and 2^32 ns.
+use R. After a long stall the first record captured after it leaves right
+after the last held record. It sets ORDER_ERROR when it lies 2^31 to 2^32
+ns after that record, modulo 2^32, which is the case where the stall's
+length modulo 2^32 ns lies between about 2^31 and 2^32 ns. Held records of
+ports that joined during the stall can set it among themselves.
 
 Pair port
 ---------
@@ -528,9 +551,10 @@ Q = T/4. An entry carries the timestamp t of its insert record, and a loss
 mark carries the stream time at which it was set. Either stops being live in
 the first core cycle in which floor(S/Q) - floor(t/Q) is 4 or more, where S
 is stream time. An entry therefore lives between 3T/4 and T of stream
-time. An insert whose timestamp is already T or more behind stream time when
-its operation runs follows the insert rules, but the entry that it writes is
-not live.
+time. An insert whose entry would already not be live when its operation
+runs, because its timestamp is T or more behind stream time or because
+floor(S/Q) - floor(t/Q) is already 4 or more, follows the insert rules, but
+the entry that it writes is not live, also for the operation right after it.
 
 A lookup is judged against stream time at the moment its operation reads the
 table. That is its own timestamp, or later by the records that left the merge

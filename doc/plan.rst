@@ -270,17 +270,32 @@ the output register has taken its record.
 In normal traffic every head is near, so records leave in timestamp order
 across the wrap of the timestamps at 2^32 ns. The lag of R keeps a head that
 trails the stream by up to 64 ns near, so that it leaves first. A head that
-trails by more than about 128 ns is far and waits until stream time has come
-round to it, almost 2^32 ns, which is why the interface specification
-(Capture ports) bounds how far a joining port may trail. A north stall of any
-length shuts no port out. The records that waited through it are near and
-just after R, and a record captured after it lies further after R or is far,
-so the waiting records leave first. Only a stall whose length lies within a
-few hundred ns below a multiple of 2^32 ns lets fresh records pass waiting
-ones, for a few hundred ns at most. ORDER_ERROR judges each record by its
-signed difference from the one before, so a stall whose length modulo 2^32 ns
-lies between 2^31 and 2^32 ns sets it although the order was kept. The exact
-rule and its limits are given in the interface specification (Merge order).
+trails by more than about 128 ns is far and waits behind the other ports,
+which is why the interface specification (Capture ports) bounds how far a
+joining port may trail.
+
+Timestamps alone cannot order records across a wait of 2^31 ns or more, so
+the merge also recognizes long waits from what the ports deliver. On the tap
+side of each quad, a watch keeps the timestamp of the last record that one of
+the quad's FIFOs took. When a FIFO of the quad turns away a transfer stamped
+2^30 ns or more after it, modulo 2^32, and the quad has taken nothing for 15
+tap cycles, the watch raises a long wait flag until the next record is
+taken, and a synchronizer brings the flag into the core domain. One 32-bit
+register and subtractor a quad do this, instead of one a port. When the flag of a
+quad in the merge rises, each read side's boundary register follows its
+synchronized write pointer until the merge next chooses a record, and then
+stays. Every record read at or past the boundary is fresh, and the mark rides
+with the record into its prefetch slot. While any port in the merge has a
+held head, the fresh heads are left out of the comparison, and once every
+head is fresh and the pick is empty, R's valid bit is cleared. The records
+captured after a long stall are therefore ordered among themselves from a
+lapsed R, and no R taken from the records that waited through it can put a
+fresh head far. A stall shorter than 2^30 ns leaves the waiting and the fresh
+records within 2^31 ns of each other, where R orders them. ORDER_ERROR judges
+each record by its signed difference from the one before, so a stall whose
+length modulo 2^32 ns lies between 2^31 and 2^32 ns sets it although the
+order was kept. The exact rule and its limits are given in the interface
+specification (Merge order).
 
 Correlation table
 -----------------

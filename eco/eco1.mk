@@ -53,8 +53,8 @@ eco1-cases: $(ECO1_DESIGN)
 
 # Synthesize the patched RTL on its own, as the reference of the equivalence check
 $(ECO1_STAMPS)/synth.sum: $(ECO1_DESIGN) FORCE
-	$(call update_stamp,$@,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)) $(ECO1_SRC)/design.json \
-	  $(ECO1_SRC)/flow/common.tcl $(ECO1_SRC)/flow/synth.tcl $(ECO1_SRC)/flow/abc_delay.script,PREFETCH_DEPTH=$(PREFETCH_DEPTH))
+	$(call update_stamp,$@,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)) \
+	  $(ECO1_SRC)/flow/common.tcl $(ECO1_SRC)/flow/synth.tcl $(ECO1_SRC)/flow/abc_delay.script,PREFETCH_DEPTH=$(PREFETCH_DEPTH) design=$(call synth_keys,$(ECO1_SRC)/design.json))
 
 $(ECO1_NETLIST): $(ECO1_STAMPS)/synth.sum
 	$(call run_logged,$(ECO1_LOGS)/1_synth.log,$(ECO1_ENV) $(YOSYS) -c $(ECO1_SRC)/flow/synth.tcl)

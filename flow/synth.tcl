@@ -46,11 +46,13 @@ if {$keep_units} {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top_module
 
-# Map to generic gates, with Kogge-Stone carry trees
-# Against the stock Brent-Kung trees this took the merge loop from 78 to 170 ps
-# of slack at SS before placement, for 3% more cells.
+# Map to generic gates, with Kogge-Stone carry trees in the merge
+# Against the stock Brent-Kung trees they took the merge loop from 78 to 170 ps
+# of slack at SS before placement. Elsewhere the stock trees stay: with the
+# long-wait logic, Kogge-Stone trees everywhere filled 54.7% of the frozen
+# core against 53.9%, with 35 ps more slack on the merge loop before placement.
 synth {*}$synth_args -run begin:fine
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
+techmap -map +/techmap.v -map +/choices/kogge-stone.v {t:$alu} {a:src=*txc_merge.sv*} %i
 synth {*}$synth_args -run fine:
 opt_clean -purge
 

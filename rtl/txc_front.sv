@@ -46,6 +46,13 @@ module txc_front #(
   logic [PORTS-1:0] take_part;
   logic [PORTS-1:0] port_lost;
   logic [PORTS-1:0] head_valid;
+  logic [PORTS-1:0] head_fresh;
+  logic [PORTS-1:0] transfer;
+  logic [PORTS-1:0][31:0] transfer_timestamp;
+  logic [PORTS-1:0] written;
+  logic [1:0] long_wait;
+  logic [1:0] long_wait_seen;
+  logic capture;
   logic [PORTS-1:0] pop;
   logic [PORTS-1:0] keep;
   logic [PORTS-1:0][31:0] head_timestamp;
@@ -70,6 +77,26 @@ module txc_front #(
       .hold(write_hold[quad]),
       .clear(write_clear[quad]),
       .clock_toggle(clock_toggle[quad])
+    );
+
+    txc_quad_wait u_wait (
+      .tap_clk(tap_clk[quad]),
+      .tap_reset_n(tap_reset_n[quad]),
+      .scan_enable(scan_enable),
+      .clear(write_clear[quad]),
+      .transfer(transfer[quad * 4 +: 4]),
+      .transfer_timestamp(transfer_timestamp[quad * 4 +: 4]),
+      .written(written[quad * 4 +: 4]),
+      .long_wait(long_wait[quad])
+    );
+
+    txc_sync #(
+      .WIDTH(1)
+    ) u_long_wait_sync (
+      .clk(core_clk),
+      .reset_n(core_reset_n),
+      .data_in(long_wait[quad]),
+      .data_out(long_wait_seen[quad])
     );
 
     txc_quad_read_control u_read_control (
@@ -103,6 +130,7 @@ module txc_front #(
     logic push_valid;
     txc_pkg::record_t push_record;
     logic [COUNT_BITS-1:0] occupancy;
+    logic push_fresh;
 
     txc_ingress_write #(
       .PORT(3'(port))
@@ -123,7 +151,10 @@ module txc_front #(
       .overflow_gray(overflow_gray),
       .fifo_write_enable(fifo_write_enable),
       .fifo_write_address(fifo_write_address),
-      .fifo_write_data(fifo_write_data)
+      .fifo_write_data(fifo_write_data),
+      .transfer(transfer[port]),
+      .transfer_timestamp(transfer_timestamp[port]),
+      .written(written[port])
     );
 
     txc_sram_2clk_64x64 u_fifo (
@@ -160,7 +191,9 @@ module txc_front #(
       .push_valid(push_valid),
       .push_record(push_record),
       .overflow_event(overflow_event[port]),
-      .lost_event(port_lost[port])
+      .lost_event(port_lost[port]),
+      .capture(capture),
+      .push_fresh(push_fresh)
     );
 
     txc_prefetch #(
@@ -171,13 +204,16 @@ module txc_front #(
       .scan_enable(scan_enable),
       .push_valid(push_valid),
       .push_record(push_record),
+      .push_fresh(push_fresh),
+      .capture(capture),
       .pop(pop[port]),
       .keep(keep[port]),
       .head_valid(head_valid[port]),
       .head_timestamp(head_timestamp[port]),
       .head_slot(head_slot[port]),
       .slot_record(slot_record[port]),
-      .occupancy(occupancy)
+      .occupancy(occupancy),
+      .head_fresh(head_fresh[port])
     );
   end
 
@@ -188,7 +224,10 @@ module txc_front #(
     .core_reset_n(core_reset_n),
     .scan_enable(scan_enable),
     .take_part(take_part),
+    .long_wait(long_wait_seen),
+    .capture(capture),
     .head_valid(head_valid),
+    .head_fresh(head_fresh),
     .head_timestamp(head_timestamp),
     .head_slot(head_slot),
     .slot_record(slot_record),

@@ -22,7 +22,9 @@ module txc_ingress_read #(
   output logic push_valid,
   output txc_pkg::record_t push_record,
   output logic overflow_event,
-  output logic lost_event
+  output logic lost_event,
+  input  logic capture,
+  output logic push_fresh
 );
 
   localparam int COUNT_BITS = $clog2(PREFETCH_DEPTH + 1);
@@ -42,6 +44,9 @@ module txc_ingress_read #(
   logic [3:0] overflow_seen;
   logic [3:0] overflow_counted;
   logic overflow_pending;
+  logic [5:0] boundary;
+  logic boundary_passed;
+  logic reading_fresh;
 
   // Bring the write pointer, overflow count and enable view into the core domain
   txc_sync #(
@@ -116,6 +121,29 @@ module txc_ingress_read #(
   end
 
   assign push_record = {fifo_read_data, word0};
+
+  // Mark the records written after a long wait. While the merge counts the
+  // held records, the boundary follows the write pointer. From the first
+  // choice on it stays, and every record read at or past it is fresh.
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      boundary <= write_gray_synced;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || capture) begin
+      boundary_passed <= 1'b0;
+    end else if (read_gray == boundary) begin
+      boundary_passed <= 1'b1;
+    end
+  end
+
+  assign reading_fresh = boundary_passed | (read_gray == boundary);
+
+  always_ff @(posedge word0_clk) begin
+    push_fresh <= reading_fresh;
+  end
 
   // Advance the read pointer with the read of word 1
   assign read_count_next = read_count + 6'd1;

@@ -19,7 +19,10 @@ module txc_ingress_write #(
   output logic [3:0] overflow_gray,
   output logic fifo_write_enable,
   output logic [5:0] fifo_write_address,
-  output logic [63:0] fifo_write_data
+  output logic [63:0] fifo_write_data,
+  output logic transfer,
+  output logic [31:0] transfer_timestamp,
+  output logic written
 );
 
   logic capture_valid;
@@ -149,6 +152,11 @@ module txc_ingress_write #(
       write_gray <= write_count_next ^ (write_count_next >> 1);
     end
   end
+
+  // Report each transfer and each record taken to the quad's wait watch
+  assign transfer = accept;
+  assign transfer_timestamp = capture_timestamp;
+  assign written = write_record;
 
   // Count dropped records in Gray code
   assign overflow_count[3] = overflow_gray[3];

@@ -7,7 +7,10 @@ module txc_merge #(
   input  logic core_reset_n,
   input  logic scan_enable,
   input  logic [txc_pkg::PORTS-1:0] take_part,
+  input  logic [1:0] long_wait,
+  output logic capture,
   input  logic [txc_pkg::PORTS-1:0] head_valid,
+  input  logic [txc_pkg::PORTS-1:0] head_fresh,
   input  logic [txc_pkg::PORTS-1:0][31:0] head_timestamp,
   input  logic [txc_pkg::PORTS-1:0][PREFETCH_DEPTH-1:0] head_slot,
   input  txc_pkg::record_t [txc_pkg::PORTS-1:0][PREFETCH_DEPTH-1:0] slot_record,
@@ -44,6 +47,15 @@ module txc_merge #(
   logic emitted_before;
   logic check_order;
   logic signed [31:0] order_difference;
+  logic [1:0] quad_part;
+  logic [1:0] long_wait_before;
+  logic long_wait_start;
+  logic wait_armed;
+  logic draining;
+  logic [PORTS-1:0] late;
+  logic [PORTS-1:0] compared;
+  logic all_late;
+  logic drain_done;
 
   // Order the heads by their distance after a reference R that trails the
   // last merged record by 64 to 127 ns. A head at a distance of 2^31 or more
@@ -69,16 +81,48 @@ module txc_merge #(
     end
   end
 
-  // Pick the port whose head leaves before every other taking-part head
+  // Pick the port whose head leaves before every other compared head. While
+  // the records held at the end of a long wait leave, a port whose head is
+  // fresh is late: its head is neither compared nor picked.
+  assign late = {PORTS{draining}} & head_fresh;
+  assign compared = take_part & ~late;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_win
-    assign win[port] = take_part[port] & head_valid[port] & (&(leaves_first[port] | ~take_part));
+    assign win[port] = compared[port] & head_valid[port] & (&(leaves_first[port] | ~compared));
   end
 
   assign all_heads = &(head_valid | ~take_part);
   assign any_part = |take_part;
   assign pick_move = pick_taken & (~merge_valid | merge_ready);
   assign pick_hold = pick_taken & ~pick_move;
-  assign emit = all_heads & any_part & ~pick_hold;
+  assign emit = all_heads & any_part & ~pick_hold & ~all_late;
+
+  // Long wait. When a quad in the merge reports one, the read sides mark
+  // every record that reaches a FIFO after the next choice as fresh. Until
+  // no held record is left, fresh heads wait. Then R lapses, so that the
+  // fresh records are ordered as after a core reset.
+  assign quad_part = {|take_part[PORTS-1:PORTS/2], |take_part[PORTS/2-1:0]};
+  assign long_wait_start = |(long_wait & quad_part & ~long_wait_before);
+  assign capture = wait_armed & ~draining;
+  assign all_late = draining & (&(~take_part | (head_valid & head_fresh)));
+  assign drain_done = all_late & ~pick_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      long_wait_before <= '0;
+      wait_armed <= 1'b0;
+      draining <= 1'b0;
+    end else begin
+      long_wait_before <= long_wait & quad_part;
+      if (capture && emit) begin
+        wait_armed <= long_wait_start;
+        draining <= 1'b1;
+      end else begin
+        wait_armed <= wait_armed | long_wait_start;
+        draining <= draining & ~drain_done;
+      end
+    end
+  end
 
   // Empty the buffers of ports that do not take part, except while a slot of theirs is held
   assign drain = head_valid & ~take_part & ~keep;
@@ -154,7 +198,8 @@ module txc_merge #(
   end
 
   // Take R from each record that leaves, rounded down to a multiple of 64 ns,
-  // minus 64 ns, modulo 2^32. R lapses while no port takes part.
+  // minus 64 ns, modulo 2^32. R lapses while no port takes part, and once the
+  // records held at the end of a long wait have left.
   always_ff @(posedge core_clk) begin
     if (pick_move) begin
       reference <= picked_record.timestamp[31:6] - 1'b1;
@@ -167,7 +212,7 @@ module txc_merge #(
     if (!core_reset_n) begin
       reference_valid <= 1'b0;
     end else begin
-      reference_valid <= any_part & (reference_valid | pick_move | cycle);
+      reference_valid <= any_part & ~drain_done & (reference_valid | pick_move | cycle);
     end
   end
 

@@ -8,13 +8,16 @@ module txc_prefetch #(
   input  logic scan_enable,
   input  logic push_valid,
   input  txc_pkg::record_t push_record,
+  input  logic push_fresh,
+  input  logic capture,
   input  logic pop,
   input  logic keep,
   output logic head_valid,
   output logic [31:0] head_timestamp,
   output logic [PREFETCH_DEPTH-1:0] head_slot,
   output txc_pkg::record_t [PREFETCH_DEPTH-1:0] slot_record,
-  output logic [$clog2(PREFETCH_DEPTH + 1)-1:0] occupancy
+  output logic [$clog2(PREFETCH_DEPTH + 1)-1:0] occupancy,
+  output logic head_fresh
 );
 
   localparam int COUNT_BITS = $clog2(PREFETCH_DEPTH + 1);
@@ -31,6 +34,7 @@ module txc_prefetch #(
   logic head_clk;
   logic [31:0] second_timestamp;
   logic [31:0] head_timestamp_next;
+  logic [PREFETCH_DEPTH-1:0] slot_fresh;
 
   // Every record stays in its slot from the push until the merge has read it,
   // in the cycle after its pop or later while keep is high. The head slot is
@@ -106,6 +110,19 @@ module txc_prefetch #(
 
     assign slot_record[slot] = stored_record;
   end
+
+  // Keep each slot's fresh mark, cleared while the merge counts held records
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < PREFETCH_DEPTH; slot++) begin
+      if (!core_reset_n || capture) begin
+        slot_fresh[slot] <= 1'b0;
+      end else if (push_valid && write_slot[slot]) begin
+        slot_fresh[slot] <= push_fresh;
+      end
+    end
+  end
+
+  assign head_fresh = |(head_slot & slot_fresh);
 
   // Count the kept slot as used. A slot read in this cycle is not counted,
   // since a read started now writes its record three cycles later.

@@ -129,6 +129,7 @@ module txc_table
   logic pending_loss;
   logic pending_order_write;
   logic pending_expired;
+  logic [EPOCH_BITS-1:0] pending_epoch;
 
   // Set state as read by each group at the macro read edge
   logic [WAYS-1:0][GATE_GROUPS-1:0] group_valid;
@@ -158,6 +159,8 @@ module txc_table
   logic read_loss_mark;
   logic read_order_write;
   logic read_expired;
+  logic [EPOCH_BITS-1:0] read_write_epoch;
+  logic read_written_live;
 
   // Way memories
   logic [WAYS-1:0] write_free;
@@ -296,6 +299,7 @@ module txc_table
   assign pending_loss = update_valid ? update_loss : apply_loss;
   assign pending_order_write = update_valid ? update_order_write : apply_order_write;
   assign pending_expired = update_valid ? update_expired : apply_expired;
+  assign pending_epoch = update_valid ? update_epoch : apply_epoch;
   assign select_hit = pending_valid && (pending_set == operation_set);
 
   // Register everything that changes the set state at the read edge beside
@@ -312,11 +316,16 @@ module txc_table
     read_loss_mark <= pending_loss;
     read_order_write <= pending_order_write;
     read_expired <= pending_expired;
+    read_write_epoch <= pending_epoch;
   end
+
+  // An entry written by the operation before is live only if it passes both
+  // aging tests against this operation's stream time, as a stored entry does
+  assign read_written_live = !read_expired && !is_stale(read_current_epoch, read_write_epoch);
 
   // Age the set and add that update, beside the key compare
   for (genvar way = 0; way < WAYS; way++) begin : g_select
-    assign select_valid[way] = next_valid(stored_valid[way], is_stale(read_current_epoch, stored_epoch[way]), read_hit, read_write[way], read_clear[way], !read_expired, read_jump);
+    assign select_valid[way] = next_valid(stored_valid[way], is_stale(read_current_epoch, stored_epoch[way]), read_hit, read_write[way], read_clear[way], read_written_live, read_jump);
     assign select_ambiguous[way] = next_ambiguous(stored_ambiguous[way], read_hit, read_write[way], read_new_ambiguous, read_mark[way]);
   end
 
@@ -445,6 +454,7 @@ module txc_table
   logic [GATE_GROUPS-1:0] group_clk;
   logic [GATE_GROUPS-1:0][EPOCH_BITS-1:0] epoch_copy;
   logic [GATE_GROUPS-1:0] lost_copy;
+  logic [GATE_GROUPS-1:0] apply_live;
 
   for (genvar group = 0; group < GATE_GROUPS; group++) begin : g_group
     localparam int FIRST = group * SETS_PER_GATE;
@@ -469,6 +479,9 @@ module txc_table
         lost_copy[group] <= records_lost;
       end
     end
+
+    // The entry that the update writes is live only if it passes both aging tests
+    assign apply_live[group] = !apply_expired && !is_stale(epoch_copy[group], apply_epoch);
 
     txc_clock_gate u_gate (
       .clk(clk),
@@ -537,7 +550,7 @@ module txc_table
         loss <= 1'b0;
       end else begin
         for (int way = 0; way < WAYS; way++) begin
-          valid[way] <= next_valid(valid[way], stale[way], set_apply, apply_write[way], apply_clear[way], !apply_expired, stream_jump);
+          valid[way] <= next_valid(valid[way], stale[way], set_apply, apply_write[way], apply_clear[way], apply_live[GROUP], stream_jump);
         end
         loss <= next_loss(loss, loss_stale, set_apply, apply_loss, lost_copy[GROUP], stream_jump);
       end

@@ -46,6 +46,11 @@ reason = "the overflow count crosses as a 4-bit Gray counter and is accumulated 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_front.g_quad[*].u_wait.long_wait"]
+reason = "a quad's long wait flag is a level from a tap-side flop that stays set until one of the quad's FIFOs takes a record"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_front.g_port[*].u_read.port_enable", "u_front.g_port[*].u_read.tap_enable"]
 reason = "a port enable is a level that changes only by a register write, and its tap-side echo is a level too"
 
