@@ -149,6 +149,7 @@ def generated_streams(seed, records, share, base, options):
 class Phase:
     def __init__(self, case, number, base, mode, writes, fresh, generated, check_status):
         self.stall = False
+        self.lag = (LAG_RECORDS, LEAD_SLOTS)
         self.loss_after = None
         self.after_core_reset = False
         self.case = case
@@ -270,17 +271,22 @@ def run_model(case, nulls, lag, lead, behind):
         if phase.check_status:
             block.write_register(model.ADDR_STATUS, 1)
         block.loss_after = phase.loss_after
-        changes = sorted(((phase.base + 2 * slot) & MASK32, writes) for slot, writes in phase.changes)
+        changes = sorted(phase.changes, key=lambda change: change[0])
         port_lists = []
         for port in range(model.PORTS):
             transfers = phase.transfers[port]
             if nulls:
                 transfers = with_nulls(phase, transfers)
             port_lists.append(records_of(transfers))
+
+        # The bench raises pair_ready four tap cycles after the last transfer of a long stall
+        release = phase.last_slot() + 4 if phase.stall else None
         if phase.stall and lag:
-            pairs = run_phase(block, port_lists, changes, UNBOUNDED, UNBOUNDED)
+            pairs = run_phase(block, port_lists, changes, UNBOUNDED, UNBOUNDED, release)
+        elif lag:
+            pairs = run_phase(block, port_lists, changes, *phase.lag, release)
         else:
-            pairs = run_phase(block, port_lists, changes, lag, lead)
+            pairs = run_phase(block, port_lists, changes, lag, lead, release)
         registers = {address: block.read_register(address)
                      for address in [model.ADDR_CONTROL, model.ADDR_TIMEOUT, model.ADDR_STATUS]}
         registers.update(block.counters.registers())
@@ -288,10 +294,10 @@ def run_model(case, nulls, lag, lead, behind):
     return results
 
 
-def run_phase(block, port_lists, changes, lag, lead):
-    """A phase with register writes that take effect at given stream times."""
+def run_phase(block, port_lists, changes, lag, lead, release=None):
+    """A phase with register writes that take effect at given capture slots."""
     if not changes:
-        return phase_pairs(block, port_lists, lag, lead)
+        return phase_pairs(block, port_lists, lag, lead, release)
 
     # Discard records of ports while their enable is off, by capture time
     enables = []
@@ -303,26 +309,27 @@ def run_phase(block, port_lists, changes, lag, lead):
                 enable = value & 0xFF
         enables.append((threshold, enable))
 
-    def enabled_at(port, timestamp):
+    def enabled_at(port, slot):
         state = enables[0][1]
         for threshold, value in enables[1:]:
-            if model.signed32(timestamp - threshold) >= 0:
+            if slot >= threshold:
                 state = value
         return (state >> port) & 1
 
-    filtered = [[record for record in records if enabled_at(port, record.timestamp)]
+    filtered = [[record for record in records if enabled_at(port, record.slot)]
                 for port, records in enumerate(port_lists)]
     saved = block.port_enable
     block.port_enable = 0xFF
     emitted, order_error = model.merge(filtered, [bool(records) or (saved >> port) & 1
-                                                  for port, records in enumerate(filtered)], block.merge_state)
+                                                  for port, records in enumerate(filtered)], block.merge_state,
+                                       release)
     block.port_enable = saved
     block.order_error = block.order_error or order_error
     pending_changes = list(changes)
     pairs = []
     pending = []
     for record in emitted:
-        while pending_changes and model.signed32(record.timestamp - pending_changes[0][0]) >= 0:
+        while pending_changes and record.slot >= pending_changes[0][0]:
             while pending:
                 pairs.extend(block.execute(pending.pop(0)))
             for address, value in pending_changes.pop(0)[1]:
@@ -330,6 +337,11 @@ def run_phase(block, port_lists, changes, lag, lead):
         pairs.extend(step(block, pending, record, lag, lead))
     while pending:
         pairs.extend(block.execute(pending.pop(0)))
+
+    # Apply a write that no record reached before the phase ended
+    for _, writes in pending_changes:
+        for address, value in writes:
+            block.write_register(address, value)
     return pairs
 
 
@@ -353,8 +365,8 @@ def step(block, pending, record, lag, lead):
     return pairs
 
 
-def phase_pairs(block, port_lists, lag, lead):
-    emitted, order_error = model.merge(port_lists, block.taking_part(), block.merge_state)
+def phase_pairs(block, port_lists, lag, lead, release=None):
+    emitted, order_error = model.merge(port_lists, block.taking_part(), block.merge_state, release)
     block.order_error = block.order_error or order_error
     pairs = []
     pending = []
@@ -569,6 +581,51 @@ def case_clock_stop():
     case = Case("clock_stop", "tap_a_clk stops, quad B carries on, quad A rejoins after its reset")
     case.phase(0x0000_1000, mode=MODE_CHECK, writes=[control(0xFF, 0x0F)], generated=(0x5EED_000A, 768, 4, 0))
     case.phase(0x0080_0000, fresh=True, generated=(0x5EED_000B, 256, 4, 1))
+    return case
+
+
+def queued_pair(phase, first, insert_time, copy_delay, held_delay, target, sets):
+    """An insert on port 6 that waits in the input queue, and its copy on port 2 as the next operation.
+
+    Seven ports send requests into sets of their own in four rounds four tap cycles apart, which backs up the
+    input queue. The insert comes last in the fourth round, and the copy leaves the merge while the insert still
+    waits. Every port then holds its time base at held_delay after the insert, so that stream time stays there
+    until both operations have run. Returns the insert."""
+    for round_index in range(4):
+        slot = first + 4 * round_index
+        stamp = insert_time - 24 + 8 * round_index
+        for port in (0, 1, 3, 4, 5, 6, 7):
+            if round_index == 3 and port in (6, 7):
+                continue
+            header = key_in_set(next(sets), 1, 0x0600 | port, round_index)
+            phase.send(port, slot, header, timestamp=stamp)
+    insert = phase.send(6, first + 12, target, timestamp=insert_time)
+    phase.send(2, first + 16, rewrite(target, 0x0A02, 0x163), timestamp=insert_time + copy_delay, origin=insert)
+    for port in range(model.PORTS):
+        slot = first + 20 if port == 2 else first + 16
+        phase.send(port, slot, 0, timestamp=insert_time + held_delay, null=True, fill=FILL_HOLD)
+    return insert
+
+
+def case_aging_in_queue():
+    case = Case("aging_in_queue", "inserts that wait in the input queue, each followed by its copy")
+    sets = iter([index for index in range(model.SETS) if index != 63])
+    first = 40
+    insert_time = 0x952E_6AEC
+
+    # T = 64 ns and Q = 16 ns. Stream time reaches 0x952E_6B26 while the insert waits, four quarters after its
+    # own, so its entry is not live for the copy that follows.
+    phase = case.phase(insert_time - 2 * (first + 12), writes=[control(0xFF, 0xFB), timeout(6)])
+    phase.markers()
+    target = request_header(0x00, address_in_set(0x00, 63, 0x9520_0000), requester_id=0x0606, tag=0x63)
+    queued_pair(phase, first, insert_time, 56, 58, target, sets)
+
+    # The same with the copy 40 ns after an insert at the start of a quarter, two quarters on: it pairs
+    second = (insert_time + 0x200) & ~0xF
+    target = request_header(0x00, address_in_set(0x00, 63, 0x9530_0000), requester_id=0x0606, tag=0x64)
+    queued_pair(phase, first + 200, second, 40, 42, target, sets)
+    lane = Lane(phase)
+    lane.end(first + 400)
     return case
 
 
@@ -960,6 +1017,10 @@ def case_wrap():
     # the table and the copy would miss. Two steps of 0x6000_0000 first bring the reference to just below
     # 0xC000_0000.
     phase = case.phase(0x6000_0000, writes=[control(0x07, 0x55)], check_status=True)
+
+    # Leave out the table's lag behind the merge here. Both operations have run long before the far completion
+    # leaves, 24 tap cycles after the copy, while an insert still queued then would write no live entry.
+    phase.lag = (0, 0)
     for port in range(3):
         phase.send(port, 0, completion_header(0xB000 | port), timestamp=0x6000_0000 + port)
         phase.send(port, 8, completion_header(0xB100 | port), timestamp=0xC000_0000 + port)
@@ -1044,29 +1105,121 @@ def case_registers():
     return case
 
 
-def case_long_stall(name, label, length, base):
-    case = Case(name, f"pair_ready low while the time base jumps by {label} ns, then port 0 pairs again")
+# The tap cycle of the completion that follows the pairs of a long-stall case
+COMPLETION_SLOT = 313
 
-    # Sixteen pairs 10 ns apart fill the output queue, the table and the input queue, and a completion follows
-    # 300 ns later. Nulls of both ports then carry the jump. Operations still queued when the jump reaches the
-    # table may miss, so the bench checks this phase against the stimulus alone.
+
+def stalled_pairs(case, base):
+    """Open a long-stall case with pair_ready low; returns the phase and the time of its last completion.
+
+    Sixteen pairs 20 ns apart fill the output queue, the table and the input queue, and a completion follows
+    300 ns later. Operations still queued when a jump of the time base reaches the table may miss, so the bench
+    checks this phase against the stimulus alone."""
     phase = case.phase(base, mode=MODE_CHECK, writes=[control(0x03, 0x01)])
+    phase.stall = True
     for index in range(16):
         header = request_header(0x00, unique_address(700 + index), requester_id=0x0700, tag=index)
         insert = phase.send(0, 8 + 10 * index, header)
         phase.send(1, 13 + 10 * index, header, origin=insert)
-    phase.send(0, 313, completion_header(0xA000))
-    jump = (phase.base + 2 * LONG_STALL_SLOT + length) & MASK32
-    for port in range(2):
-        phase.send(port, LONG_STALL_SLOT, 0, timestamp=jump, null=True)
+    completion = phase.send(0, COMPLETION_SLOT, completion_header(0xA000))
+    return phase, completion.timestamp
 
-    # Forty requests over 10 us after the stall, each copied 200 ns later
-    phase = case.phase(jump + 0x2000, fresh=True, check_status=True)
+
+def jump_time_base(phase, ports, slot, timestamp):
+    for port in ports:
+        phase.send(port, slot, 0, timestamp=timestamp, null=True)
+
+
+# Largest step of the time base between two nulls of a stall that the bench shortens
+STALL_STEP = 1 << 29
+
+
+def run_time_base(phase, ports, slot, start, length):
+    """Carry the time base from start over length ns in nulls every four tap cycles; returns the last slot.
+
+    No step reaches 2^30 ns, so the ports see the stall pass the times at which a long wait starts, as they
+    would with the time base running."""
+    steps = -(-length // STALL_STEP)
+    for step in range(1, steps + 1):
+        jump_time_base(phase, ports, slot, start + length * step // steps)
+        slot += 4
+    return slot - 4
+
+
+def paired_again(case, base, lookup_port):
+    """Forty requests on port 0 over 10 us after the stall, each copied 200 ns later."""
+    phase = case.phase(base, fresh=True, check_status=True)
     lane = Lane(phase)
     for index in range(40):
         header = request_header(0x00, unique_address(720 + index), requester_id=0x0701, tag=index)
-        lane.pair(0, 1, 16 + 125 * index, 100, header)
+        lane.pair(0, lookup_port, 16 + 125 * index, 100, header)
     lane.end(5100)
+
+
+def case_long_stall(name, label, length, base):
+    case = Case(name, f"pair_ready low while the time base jumps by {label} ns, then port 0 pairs again")
+
+    # Nulls of both ports carry the jump
+    phase, _ = stalled_pairs(case, base)
+    jump = (phase.base + 2 * LONG_STALL_SLOT + length) & MASK32
+    jump_time_base(phase, range(2), LONG_STALL_SLOT, jump)
+    paired_again(case, jump + 0x2000, 1)
+    return case
+
+
+def case_stall_short(name, label, length):
+    case = Case(name, f"pair_ready high {label} ns after the last completion, then port 0 pairs again 2 us later")
+
+    # Release the north port four tap cycles after the last step of the time base, as the bench does
+    phase, completion = stalled_pairs(case, 0x0A04_0000)
+    ready = completion + length
+    start = completion + 2 * (LONG_STALL_SLOT - COMPLETION_SLOT)
+    run_time_base(phase, range(2), LONG_STALL_SLOT, start, ready - 8 - start)
+    paired_again(case, ready + 2000 - 32, 1)
+    return case
+
+
+# Tap cycles from the last step of the time base to the CONTROL write that makes port 4 join
+JOIN_LEAD_SLOTS = 20
+
+
+def case_join_in_stall():
+    case = Case("join_in_stall", "port 4 joins 3,655,457,814 ns into a stall of 6,382,081,051 ns, then looks up")
+
+    # Port 4 sends nulls from its join on, and takes one record before the stall ends
+    phase, completion = stalled_pairs(case, 0x0001_0000)
+    join = completion + 3_655_457_814
+    ready = completion + 6_382_081_051
+    start = completion + 2 * (LONG_STALL_SLOT - COMPLETION_SLOT)
+    slot = run_time_base(phase, (0, 1, 4), LONG_STALL_SLOT, start, join - 2 * JOIN_LEAD_SLOTS - start)
+    phase.change(slot + JOIN_LEAD_SLOTS, [control(0x13, 0x01)])
+
+    # Let port 4 take its first null 80 ns into its join, then run the time base on to the release
+    slot += JOIN_LEAD_SLOTS + 40
+    start = join + 2 * 40
+    run_time_base(phase, (0, 1, 4), slot, start, ready - 8 - start)
+    paired_again(case, ready + 2000 - 32, 4)
+    return case
+
+
+def case_rejoin_in_stall():
+    case = Case("rejoin_in_stall", "no port in the merge for 200 ns of a stall, then ports 0 and 4 join "
+                                   "2,943,843,241 ns apart")
+
+    # Ports 0 and 1 leave right after the completion, port 0 comes back alone 200 ns later, and port 4 joins
+    # once the time base has moved on. The north port is released 2 us after that.
+    phase, completion = stalled_pairs(case, 0x0001_0000)
+    phase.change(316, [control(0x00, 0x00)])
+    phase.change(416, [control(0x01, 0x01)])
+    join = completion + 2_943_843_241
+    start = completion + 2 * (480 - COMPLETION_SLOT)
+    slot = run_time_base(phase, (0, 1, 4), 480, start, join - 2 * JOIN_LEAD_SLOTS - start)
+    phase.change(slot + JOIN_LEAD_SLOTS, [control(0x11, 0x01)])
+
+    # Mark the release with nulls on the running time base, since the bench releases after the last transfer
+    ready_slot = slot + JOIN_LEAD_SLOTS + 1000
+    jump_time_base(phase, (0, 1, 4), ready_slot - 4, join + 2000 - 8)
+    paired_again(case, join + 4000 - 32, 4)
     return case
 
 
@@ -1116,6 +1269,9 @@ def cycle_round(case, start):
     R = 0 then puts the request on port 0 and its copy on port 3 first. Those ports then jump past the
     completions on ports 1 and 2 in two steps, so that every head leaves."""
     phase = case.phase(start - 16, writes=[control(0x00, 0x00), control(0x0F, 0x01)], check_status=True)
+
+    # Leave out the table's lag, since the pairs have run long before the first jump 66 tap cycles later
+    phase.lag = (0, 0)
     lane = Lane(phase)
     header = request_header(0x00, unique_address(920), requester_id=0x0920, tag=0x20)
     insert = lane.send(0, 8, header)
@@ -1204,7 +1360,10 @@ def main():
              case_long_stall("long_stall", "2^31 + 2^20", (1 << 31) + (1 << 20), 0x0001_0000), case_reset_race(),
              case_long_stall("stall_below_wrap", "2^32 - 2^19", (1 << 32) - (1 << 19), 0x0A04_0000),
              case_long_stall("stall_below_two_wraps", "2^33 - 2^18", (1 << 33) - (1 << 18), 0x0A04_0000),
-             case_order_after_reset(), case_order_after_idle(), case_late_join()]
+             case_order_after_reset(), case_order_after_idle(), case_late_join(),
+             case_stall_short("stall_short_of_wrap", "2^32 - 262", (1 << 32) - 262),
+             case_stall_short("stall_short_of_two_wraps", "2^33 - 300", (1 << 33) - 300),
+             case_join_in_stall(), case_rejoin_in_stall(), case_aging_in_queue()]
     for case in cases:
         write_case(case)
     return 0

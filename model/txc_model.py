@@ -282,9 +282,9 @@ class Table:
     def loss_live(self, index):
         return self.loss_valid[index] and not self.stale(self.loss_epoch[index])
 
-    def write(self, way, index, record, ambiguous):
+    def write(self, way, index, record, ambiguous, expired=False):
         entry = self.ways[way][index]
-        entry.valid = True
+        entry.valid = not expired
         entry.ambiguous = bool(ambiguous)
         entry.epoch = self.epoch(record.timestamp)
         entry.key_tag = record.key_tag
@@ -298,13 +298,16 @@ class Table:
     def insert(self, record):
         index = record.key_set
         self.age_set(index)
+
+        # An entry that would already be out of its life is written, but not live
+        expired = ((self.stream_time - record.timestamp) & MASK32) >= (1 << self.exponent)
         live = [self.ways[way][index].valid for way in range(WAYS)]
         same = [live[way] and self.ways[way][index].key_tag == record.key_tag for way in range(WAYS)]
         if not (live[0] and live[1]):
             way = 0 if not live[0] else 1
             other = 1 - way
             ambiguous = same[other] or self.loss_live(index)
-            self.write(way, index, record, ambiguous)
+            self.write(way, index, record, ambiguous, expired)
             self.older[index] = other
             self.events.append(("insert", record.ident, way, ambiguous))
         else:
@@ -318,7 +321,7 @@ class Table:
                 way = self.older[index]
                 ambiguous = self.loss_live(index)
                 self.events.append(("evict", record.ident, self.ways[way][index].ident))
-                self.write(way, index, record, ambiguous)
+                self.write(way, index, record, ambiguous, expired)
                 self.older[index] = 1 - way
             self.loss_valid[index] = True
             self.loss_epoch[index] = self.epoch(self.stream_time)
@@ -353,6 +356,7 @@ class Table:
 # Merge
 
 REFERENCE_STEP = 64
+LONG_WAIT = 1 << 30
 
 
 def distance(stamp, reference):
@@ -364,9 +368,9 @@ class MergeState:
     """The reference R that the records leaving the merge give, and the last of those records.
 
     R is a merged record's timestamp rounded down to a multiple of 64 ns, minus 64 ns. It holds nothing after a
-    core reset and once no port takes part, until a record has left again. A decision takes R from the record
-    decided two decisions before, or from the one just before once the merge has waited a cycle, so the generator
-    runs every case both ways."""
+    core reset, once no port takes part and once the records held at a long wait have left, until a record has
+    left again. A decision takes R from the record decided two decisions before, or from the one just before
+    once the merge has waited a cycle, so the generator runs every case both ways."""
 
     def __init__(self, behind=2):
         self.behind = behind
@@ -402,18 +406,50 @@ def earliest(ready, stamps):
     return None
 
 
-def merge(port_lists, taking_part, state):
+def quad_of(port):
+    return port // 4
+
+
+def long_wait(port_lists, taking_part, release):
+    """Tell whether a quad with a port in the merge starts a long wait before a north stall ends at release.
+
+    The merge reads no FIFO in such a stall, so a quad starts one once its transfers have moved 2^30 ns or more
+    along the time base, step by step modulo 2^32. The few hundred ns in which the merge still ran at the start
+    of the stall are left out."""
+    quads = {quad_of(port) for port in range(PORTS) if taking_part[port]}
+    for quad in quads:
+        transfers = sorted((record for port in range(4 * quad, 4 * quad + 4) if taking_part[port]
+                            for record in port_lists[port] if record.slot < release), key=lambda record: record.slot)
+        moved = sum((after.timestamp - before.timestamp) & MASK32 for before, after in zip(transfers, transfers[1:]))
+        if moved >= LONG_WAIT:
+            return True
+    return False
+
+
+def merge(port_lists, taking_part, state, release=None):
     """Emit records from per-port lists in the merge's order, as the merge does when it never runs dry.
 
     Returns (emitted records, order_error). Each list holds the port's transfers in arrival order, and state
-    carries the reference and the previous record from one call to the next."""
+    carries the reference and the previous record from one call to the next. release is the capture slot at
+    which a north stall ends, where the lists were captured in one. If a long wait starts in that stall, the
+    records captured before release are held, and they leave first."""
     heads = {port: 0 for port in range(PORTS) if taking_part[port]}
+    holding = release is not None and long_wait(port_lists, taking_part, release)
     emitted = []
     order_error = False
     while True:
         ready = [port for port in heads if heads[port] < len(port_lists[port])]
         if not ready:
             break
+
+        # Let the held records leave first while every other head waits, then lapse R
+        if holding:
+            held = [port for port in ready if port_lists[port][heads[port]].slot < release]
+            if not held:
+                holding = False
+                state.lapse()
+                continue
+            ready = held
 
         # Ports that ran out of input are treated as holding a later head, as the idle nulls guarantee
         stamps = {port: port_lists[port][heads[port]].timestamp for port in ready}
@@ -488,12 +524,13 @@ class Block:
     def taking_part(self):
         return [bool((self.port_enable >> port) & 1) for port in range(PORTS)]
 
-    def run_phase(self, port_lists, lag=0):
+    def run_phase(self, port_lists, lag=0, release=None):
         """Process one phase of traffic and return its pairs in north-port order.
 
         lag is the number of records that the merge emits ahead of the table operation in progress, so
-        that stream time may run ahead of the operation being executed."""
-        emitted, order_error = merge(port_lists, self.taking_part(), self.merge_state)
+        that stream time may run ahead of the operation being executed. release is the capture slot at
+        which a north stall over the phase ends."""
+        emitted, order_error = merge(port_lists, self.taking_part(), self.merge_state, release)
         self.order_error = self.order_error or order_error
         pairs = []
         pending = []

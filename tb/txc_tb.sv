@@ -1922,30 +1922,48 @@ module txc_tb;
   endtask
 
   // Long north stall
-  // The bench jumps the time base by the stall's length instead of holding pair_ready low that long.
+  // The bench carries the time base over the stall's length, in one jump or in steps below 2^30 ns,
+  // instead of holding pair_ready low that long.
   localparam int STALL_CHECK_SLOTS = 5000;
+
+  // Find a CONTROL write in the phase that disables the port and so discards what the port holds
+  function automatic bit disabled_in_phase(input int phase, input int port);
+    for (int line = 0; line < REG_LINES; line++) begin
+      if (reg_lines[line][95:88] == 8'hFF) begin
+        break;
+      end
+      if (int'(reg_lines[line][95:88]) == phase && reg_lines[line][87:80] == 8'd2
+          && reg_lines[line][75:64] == ADDR_CONTROL && !reg_lines[line][port]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic run_long_stall();
     logic [31:0] paired;
     logic [31:0] missed;
     logic [31:0] value;
+    logic [31:0] lookup_overflow;
     logic [31:0] jump;
     int lookups;
     int first_slot;
-    int last;
+    int lookup_port;
+    bit discarded;
 
-    // Find the jump that the last transfer of port 1 carries
-    last = -1;
-    for (int index = 0; index < stim_count[1]; index++) begin
-      if (stim_phase[1][index] == 0) begin
-        last = index;
+    // Report each jump of the time base on port 0
+    for (int index = 1; index < stim_count[0]; index++) begin
+      if (stim_phase[0][index] == 0 && stim_null[0][index]) begin
+        jump = stim_timestamp[0][index] - stim_timestamp[0][index - 1]
+               - 32'(2 * (stim_slot[0][index] - stim_slot[0][index - 1]));
+        if (jump != 32'd0) begin
+          $display("[%0t] phase 0: the time base jumps by %0d ns modulo 2^32 at slot %0d of the stall", $time, jump,
+                   stim_slot[0][index]);
+        end
       end
     end
-    jump = stim_timestamp[1][last] - stim_timestamp[1][last - 1]
-           - 32'(2 * (stim_slot[1][last] - stim_slot[1][last - 1]));
-    $display("[%0t] phase 0: the time base jumps by %0d ns modulo 2^32 during the stall", $time, jump);
 
-    // Hold the north port over the pairs, the completion and the jump
+    // Hold the north port over the pairs, the completion, the jumps and the CONTROL writes
     set_pair_ready(1'b0);
     begin_phase(0);
     wait_slot(0, 0, phase_last_slot[0] + 4);
@@ -1954,43 +1972,58 @@ module txc_tb;
     set_pair_ready(1'b1);
     finish_phase(0, 1'b0);
 
-    // Count each stalled copy once. Copies still queued when the jump clears the table miss.
+    // Count each stalled copy once. Copies still queued when the jump clears the table miss, and those that
+    // port 1 held when it was disabled are discarded.
     lookups = 0;
     for (int index = 0; index < stim_count[1]; index++) begin
       if (stim_phase[1][index] == 0 && !stim_null[1][index] && is_request(stim_header[1][index])) begin
         lookups++;
       end
     end
+    discarded = disabled_in_phase(0, 1);
     reg_read(counter_address(0, 1), paired);
     reg_read(counter_address(1, 1), missed);
     reg_read(ADDR_STATUS, value);
     $display("[%0t] phase 0: %0d of %0d stalled copies paired, %0d missed, STATUS %08x", $time, paired, lookups,
              missed, value);
-    if (paired + missed != 32'(lookups) || paired != 32'(phase_pairs_seen[0])) begin
+    if (paired != 32'(phase_pairs_seen[0]) || paired + missed > 32'(lookups)
+        || (!discarded && paired + missed != 32'(lookups))) begin
       fail($sformatf("MATCH[1] %0d and MISS[1] %0d after the stall, for %0d copies and %0d pairs", paired, missed,
                      lookups, phase_pairs_seen[0]));
     end
     if (value[2:1] != 2'b00) begin
       fail($sformatf("STATUS %08x after the stall", value));
     end
-    for (int port = 0; port < 2; port++) begin
+    for (int port = 0; port < port_count; port++) begin
       reg_expect(counter_address(3, port), 32'd0, "after the stall");
     end
 
-    // Port 0 stays in the merge once the stall has ended
-    begin_phase(1);
+    // Find the first request after the stall and the port that sees its copy
     first_slot = -1;
+    lookup_port = -1;
     for (int index = 0; index < stim_count[0]; index++) begin
       if (first_slot < 0 && stim_phase[0][index] == 1 && is_request(stim_header[0][index])) begin
         first_slot = stim_slot[0][index];
       end
     end
+    for (int port = 1; port < PORTS; port++) begin
+      for (int index = 0; index < stim_count[port]; index++) begin
+        if (lookup_port < 0 && stim_phase[port][index] == 1 && stim_origin[port][index] >= 0) begin
+          lookup_port = port;
+        end
+      end
+    end
+
+    // The ports in the merge stay in it once the stall has ended
+    begin_phase(1);
     wait_slot(0, 1, first_slot + STALL_CHECK_SLOTS);
     reg_read(counter_address(3, 0), value);
-    $display("[%0t] phase 1: 10 us after the requests began, %0d pairs, OVERFLOW[0] %0d", $time,
-             phase_pairs_seen[1], value);
-    if (value != 32'd0) begin
-      fail($sformatf("OVERFLOW[0] reads %0d 10 us after the requests began", value));
+    reg_read(counter_address(3, lookup_port), lookup_overflow);
+    $display("[%0t] phase 1: 10 us after the requests began, %0d pairs, OVERFLOW[0] %0d, OVERFLOW[%0d] %0d", $time,
+             phase_pairs_seen[1], value, lookup_port, lookup_overflow);
+    if (value != 32'd0 || lookup_overflow != 32'd0) begin
+      fail($sformatf("OVERFLOW[0] reads %0d and OVERFLOW[%0d] %0d 10 us after the requests began", value,
+                     lookup_port, lookup_overflow));
     end
     finish_phase(1, 1'b0);
   endtask
@@ -2308,6 +2341,11 @@ module txc_tb;
       "order_after_reset": run_order_after_reset();
       "order_after_idle": run_phases();
       "late_join": run_phases();
+      "stall_short_of_wrap": run_long_stall();
+      "stall_short_of_two_wraps": run_long_stall();
+      "join_in_stall": run_long_stall();
+      "rejoin_in_stall": run_long_stall();
+      "aging_in_queue": run_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
