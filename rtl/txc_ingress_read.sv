@@ -122,19 +122,20 @@ module txc_ingress_read #(
 
   assign push_record = {fifo_read_data, word0};
 
-  // Mark the records written after a long wait. While the merge counts the
-  // held records, the boundary follows the write pointer. From the first
-  // choice on it stays, and every record read at or past it is fresh.
+  // Mark the records written after a long wait. Until the merge's next choice
+  // the boundary follows the write pointer. From that choice on it stays, and
+  // every record read at or past it is fresh.
   always_ff @(posedge core_clk) begin
     if (capture) begin
       boundary <= write_gray_synced;
     end
   end
 
+  // A FIFO cleared by its quad's reset holds only fresh records from then on
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || capture) begin
       boundary_passed <= 1'b0;
-    end else if (read_gray == boundary) begin
+    end else if (clear || (read_gray == boundary)) begin
       boundary_passed <= 1'b1;
     end
   end
