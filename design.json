@@ -98,7 +98,7 @@
       "+test=tap_reset,reset_race",
       "+test=hclk_reset",
       "+test=clock_stop",
-      "+test=wrap,long_stall,stall_below_wrap,stall_below_two_wraps,stall_short_of_wrap,stall_short_of_two_wraps",
+      "+test=wrap,long_stall,stall_below_wrap,stall_below_two_wraps,stall_short_of_wrap,stall_short_of_two_wraps,jump_short_of_wrap,jump_short_of_two_wraps",
       "+test=registers",
       "+test=enable,late_join,order_after_idle,join_in_stall,rejoin_in_stall"
     ]

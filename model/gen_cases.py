@@ -1179,6 +1179,18 @@ def case_stall_short(name, label, length):
     return case
 
 
+def case_jump_short(name, label, length):
+    case = Case(name, f"the time base jumps to {label} ns after the last completion in one step as pair_ready "
+                      "rises, then port 0 pairs again 2 us later")
+
+    # Jump the time base in one step, just short of a whole number of wraps after the completion
+    phase, completion = stalled_pairs(case, 0x0A04_0000)
+    jump = (completion + length) & MASK32
+    jump_time_base(phase, range(2), LONG_STALL_SLOT, jump)
+    paired_again(case, jump + 8 + 2000 - 32, 1)
+    return case
+
+
 # Tap cycles from the last step of the time base to the CONTROL write that makes port 4 join
 JOIN_LEAD_SLOTS = 20
 
@@ -1363,7 +1375,9 @@ def main():
              case_order_after_reset(), case_order_after_idle(), case_late_join(),
              case_stall_short("stall_short_of_wrap", "2^32 - 262", (1 << 32) - 262),
              case_stall_short("stall_short_of_two_wraps", "2^33 - 300", (1 << 33) - 300),
-             case_join_in_stall(), case_rejoin_in_stall(), case_aging_in_queue()]
+             case_join_in_stall(), case_rejoin_in_stall(), case_aging_in_queue(),
+             case_jump_short("jump_short_of_wrap", "2^32 - 262", (1 << 32) - 262),
+             case_jump_short("jump_short_of_two_wraps", "2^33 - 300", (1 << 33) - 300)]
     for case in cases:
         write_case(case)
     return 0

@@ -2345,6 +2345,8 @@ module txc_tb;
       "stall_short_of_two_wraps": run_long_stall();
       "join_in_stall": run_long_stall();
       "rejoin_in_stall": run_long_stall();
+      "jump_short_of_wrap": run_long_stall();
+      "jump_short_of_two_wraps": run_long_stall();
       "aging_in_queue": run_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
