@@ -115,6 +115,157 @@ proc clock_edge_figures {} {
     $::mode $::stage $worst $worst_pin $over]
 }
 
+# Tell whether an input pin leads to a macro input through inverters and buffers alone
+proc macro_bound {iterm depth} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  if {$depth == 0 || ![regexp {^(INV|BUF)} [$master getName]]} {
+    return 0
+  }
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [macro_bound $load [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Split logic loads off delay cells on setup paths
+# Hold repair can put a delay cell ahead of an inverter or buffer that drives both a macro
+# input, which needs the delay, and logic on a setup path, which cannot take it. In r63 an
+# HB4xp67 ahead of the inverter of u_way.write_data[119] delayed table way 0's key compare
+# too, and its write enable missed setup by 40.0 ps at global route. Logic loads on the delay
+# cell's own output move to its input. Behind an inverter or a buffer, a copy of that cell,
+# driven from the delay cell's input, takes the loads that are not macro pins. Returns the
+# number of delay cells so split. A load counts as a macro pin where inverters and buffers
+# alone lead it to one.
+set split_delay_count 0
+proc split_delay_cell_loads {bar} {
+  set block [ord::get_db_block]
+  set copies 0
+  set split [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max $bar] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+      set pin [lindex $pins $index]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set delay_cell [get_cells -of_objects $pin]
+      if {[get_property [get_lib_cells -of_objects $delay_cell] name] ni $::hold_cells} {
+        continue
+      }
+
+      # Move logic loads that share the delay cell's output with a macro pin to its input
+      set delay_inst [$block findInst [get_full_name $delay_cell]]
+      set source_net NULL
+      set delay_net NULL
+      foreach iterm [$delay_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set source_net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          set delay_net [$iterm getNet]
+        }
+      }
+      if {$source_net eq "NULL" || $delay_net eq "NULL"} {
+        continue
+      }
+      set macro_loads 0
+      set logic_loads {}
+      foreach iterm [$delay_net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[macro_bound $iterm 2]} {
+          incr macro_loads
+        } else {
+          lappend logic_loads $iterm
+        }
+      }
+      if {$macro_loads > 0 && [llength $logic_loads] > 0} {
+        foreach iterm $logic_loads {
+          $iterm disconnect
+          $iterm connect $source_net
+        }
+        puts [format "%s: %d logic loads moved ahead of it" [get_full_name $pin] [llength $logic_loads]]
+        incr copies
+        continue
+      }
+
+      # Take the next cell on the path, when it is an inverter or a buffer
+      set next_cell [get_cells -of_objects [lindex $pins [expr {$index + 1}]]]
+      set next_name [get_full_name $next_cell]
+      set next_inst [$block findInst $next_name]
+      if {$next_inst eq "NULL" || [dict exists $split $next_name]} {
+        continue
+      }
+      set master [$next_inst getMaster]
+      if {![regexp {^(INV|BUF)} [$master getName]]} {
+        continue
+      }
+
+      # Sort the loads of its output into macro pins and the rest
+      set input_term NULL
+      set output_net NULL
+      foreach iterm [$next_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input_term [[$iterm getMTerm] getName]
+        } elseif {[$iterm isOutputSignal]} {
+          set output_term [[$iterm getMTerm] getName]
+          set output_net [$iterm getNet]
+        }
+      }
+      if {$output_net eq "NULL"} {
+        continue
+      }
+      set macro_loads 0
+      set logic_loads {}
+      foreach iterm [$output_net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[macro_bound $iterm 1]} {
+          incr macro_loads
+        } else {
+          lappend logic_loads $iterm
+        }
+      }
+      if {$macro_loads == 0 || [llength $logic_loads] == 0} {
+        continue
+      }
+
+      # Copy the cell beside it and move the logic loads to the copy
+      set copy [odb::dbInst_create $block $master "split_delay_$::split_delay_count"]
+      $copy setLocation {*}[$next_inst getLocation]
+      $copy setOrient [$next_inst getOrient]
+      $copy setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "split_delay_net_$::split_delay_count"]
+      incr ::split_delay_count
+      [$copy findITerm $input_term] connect $source_net
+      [$copy findITerm $output_term] connect $net
+      foreach iterm $logic_loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "%s: %d logic loads of %s moved ahead of %s to %s" [get_full_name $pin] \
+        [llength $logic_loads] $next_name [get_full_name $delay_cell] [$copy getName]]
+      dict set split $next_name 1
+      incr copies
+    }
+  }
+  return $copies
+}
+
 # Read a line from an earlier step's report, and fail when it is not there
 proc report_line {file pattern} {
   set stream [open [file join $::reports_dir $file]]
@@ -149,7 +300,7 @@ if {$stage in {before after}} {
       set patterns [dict get {
         before_func {{^func  before setup } {^func  before \d+ slew} {^func  before clock sink edges } {^before: hold buffers }}
         before_shift {{^shift before setup } {^shift before \d+ slew}}
-        repair_func {{^func  macro clock pins: } {^func  clock edges: } {^func  repair: } {^func  legalization: } {^func  wires: } {^func  global route: }}
+        repair_func {{^func  delay cells split: } {^func  macro clock pins: } {^func  clock edges: } {^func  repair: } {^func  legalization: } {^func  wires: } {^func  global route: }}
         repair_shift {{^shift repair: } {^shift legalization: } {^shift wires: } {^shift global route: } {^detailed route: }}
         after_func {{^func  after  setup } {^func  after  \d+ slew} {^func  after  clock sink edges } {^after: hold buffers }}
         after_shift {{^shift after  setup } {^shift after  \d+ slew}}
@@ -217,6 +368,16 @@ set summary [open [file join $reports_dir eco_$step.rpt] w]
 set reroute_setup_margin 10.0
 set reroute_slew_margin 20
 if {$mode eq "func"} {
+  # Split delay cells off failing setup paths, in rounds, since each split shows the next path
+  set split_total 0
+  for {set round 0} {$round < 4} {incr round} {
+    set split [split_delay_cell_loads $reroute_setup_margin]
+    if {$split == 0} {
+      break
+    }
+    incr split_total $split
+  }
+  puts $summary [format "%-5s delay cells split: %d" $mode $split_total]
   set electrical_limit 100
   set electrical [electrical_violation_count]
   if {$electrical <= $electrical_limit} {
