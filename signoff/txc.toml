@@ -45,7 +45,7 @@ reason = "the overflow count crosses as a 4-bit Gray counter and is accumulated 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_front.g_quad[*].u_wait.long_wait"]
+from = ["u_front.g_quad[*].u_long_wait_sync.data_in"]
 reason = "a quad's long wait flag is a level from a tap-side flop that stays set until one of the quad's FIFOs takes a record"
 
 [[crossing]]
