@@ -176,6 +176,12 @@ note [format "Counter clear: %d cut nets (%d OR, %d AND with the inverse, %d sel
 # is in reset, and that of bit 1 is 0 (ID 0x54584301 in 1.0), so bit 0's value moves to bit 1.
 set read_flop0 [$block findInst $eco_read_flop(0)]
 set read_flop1 [$block findInst $eco_read_flop(1)]
+if {$eco_id_select_polarity eq "same"} {
+  add_cell eco1_id_select_inv INVx1_ASAP7_75t_R [list A $eco_id_select Y eco1_id_select_n] $read_flop0
+  set eco_id_select_n eco1_id_select_n
+} else {
+  set eco_id_select_n $eco_id_select
+}
 add_cell eco1_id_hit_nor NOR2x1_ASAP7_75t_R [list A $eco_request_qn B $eco_id_select_n Y eco1_id_hit] $read_flop0
 add_cell eco1_id_hit_or OR2x2_ASAP7_75t_R [list A $eco_request_qn B $eco_id_select_n Y eco1_id_hit_n] $read_flop0
 foreach bit {0 1} {

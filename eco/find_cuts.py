@@ -277,10 +277,17 @@ def write_plan(finder, path, source):
 
     # Find the ID select
     id_select = pack(word_select(address, ID))
+    # Take the inverse where the netlist has it, else the select itself, which the patch inverts
     same, inverse = finder.equal_nets(id_select)
-    if not inverse:
-        raise SystemExit('no net gives the inverse of the ID select')
-    id_select_inverted = sorted(inverse, key=lambda net: len(netlist.loads[net]))[0]
+    if inverse:
+        id_select_net = sorted(inverse, key=lambda net: len(netlist.loads[net]))[0]
+        id_select_polarity = 'inverse'
+    elif same:
+        id_select_net = sorted(same, key=lambda net: len(netlist.loads[net]))[0]
+        id_select_polarity = 'same'
+    else:
+        raise SystemExit('no net gives the ID select or its inverse')
+    print(f'ID select: {id_select_net} ({id_select_polarity})')
 
     cuts = []
     for index in range(COUNTERS):
@@ -313,7 +320,8 @@ def write_plan(finder, path, source):
         handle.write(f'set eco_write_qn {tcl_list([name(finder.qn(WRITE_FLOP))])}\n')
         address_qn = [tcl_list([name(finder.qn(ADDRESS_FLOP.format(bit)))]) for bit in range(2, 12)]
         handle.write(f'set eco_address_qn {tcl_list(address_qn)}\n')
-        handle.write(f'set eco_id_select_n {tcl_list([name(id_select_inverted)])}\n')
+        handle.write(f'set eco_id_select {tcl_list([name(id_select_net)])}\n')
+        handle.write(f'set eco_id_select_polarity {id_select_polarity}\n')
         for bit in (0, 1):
             flop = READ_DATA_FLOP.format(bit)
             handle.write(f'set eco_read_flop({bit}) {tcl_list([name(flop)])}\n')
