@@ -26,14 +26,15 @@ first.
 Release 1.3
 -----------
 
-Release 1.3 mends the four faults below, which lose data or order on legal
-input. The first two are in the RTL of releases 1.0, 1.1 and 1.2, so every
-database handed off before this release has them. The last two are faults of
-the merge as first mended for this release (runs r54 to r59), which no
-database handed off carries. Release 1.3 builds the same three levels from
-the mended RTL: the block ``txc`` with release 1.0's function, the functional
-ECO ``txc_eco1`` with release 1.1's, and the compact derivative
-``txc_compact``. Ports, registers, IDs, outlines and budgets are unchanged.
+Release 1.3 mends the five faults below, which lose data or order on legal
+input. The first two and the last are in the RTL of releases 1.0, 1.1 and
+1.2, so every database handed off before this release has them. The third
+and fourth are faults of the merge as first mended for this release (runs r54
+to r61), which no database handed off carries. Release 1.3 builds the same three
+levels from the mended RTL: the block ``txc`` with release 1.0's function,
+the functional ECO ``txc_eco1`` with release 1.1's, and the compact
+derivative ``txc_compact``. Ports, registers, IDs, outlines and budgets are
+unchanged.
 
 - Merge after a long north stall. Each pair of heads was decided by the
   signed difference of their timestamps alone. After pair_ready had been
@@ -56,87 +57,123 @@ ECO ``txc_eco1`` with release 1.1's, and the compact derivative
   even nulls, and the merge stopped for all eight ports until the next reset.
   The core side now leaves its hold only on an acknowledge seen after the
   latest tap reset and returns to it whenever that reset is asserted.
-- Merge after a stall just short of a multiple of 2^32 ns. R trailed the
-  merged records by 2^20 to 2^21 ns, and fresh records that lay up to that
-  far behind a waiting head, modulo 2^32, left before it. After a stall of
-  2^32 - 2^19 ns, for example, a port whose records waited through the
-  stall stayed out of the merge for about 2^19 ns and lost every record it
-  captured in that time. With the shorter lag the wait is a few hundred ns
-  at most.
+- Merge after a stall of 2^31 ns or more, with ports that waited through
+  it and ports that joined during it. R follows the records that leave, so
+  it ordered the records that waited through a long stall and those captured
+  after it by their 32-bit timestamps alone, which cannot tell them apart.
+  After a stall just short of a multiple of 2^32 ns, fresh records that lay,
+  modulo 2^32, just before a waiting head (up to R's lag plus the age spread
+  of the waiting records, 2^20 to 2^21 ns in runs r54 to r59 and a few
+  hundred ns since r61) passed it and took R with them, and the head then
+  waited up to 2^32 ns. A port that joined in
+  the last 2^32 ns of a stall of 1.25 to 1.5 times 2^32 ns, and ports that
+  joined 2^31 ns or more apart after a time in the stall with no port in the
+  merge, were shut out in the same way for up to 1.6 s. Each quad now watches
+  the time base while the merge leaves its FIFOs unread, and after 2^30 ns
+  raises a long wait. The records held in the block when the merge next
+  chooses one leave before every later record, and R then lapses, so the
+  records captured after the stall are ordered among themselves.
 - First records after a core reset or after a time with no port in the
   merge. R was 0 after a core reset and was not loaded while no port took
   part, so a request stamped just before R, modulo 2^32, read as almost
   2^32 ns ahead and left after its copy stamped just after R, which then
   missed. R now holds no value until the next record leaves.
+- Insert at the end of its entry's life, followed by a lookup of the same
+  set. An insert whose timestamp was already four quarters of the timeout
+  behind stream time, but less than a whole timeout, wrote an entry that
+  the table counted as live for the one operation right after it, so a copy
+  that came next paired (latency 56 ns at T = 64 ns) where it should have
+  missed. The entry written is now live only if it passes both aging tests,
+  in the set state that the next operation reads and in the state flops.
 
-The bench has two new tests, ``long_stall`` (a stall of 2^31 + 2^20 ns with a
+The bench tests each fault. ``long_stall`` (a stall of 2^31 + 2^20 ns with a
 port whose head predates it) and ``reset_race`` (100 points: a core reset
 then a tap reset, and a tap reset then another, with the second swept in 0.25
-ns steps across the handshake on both quads), and ``wrap`` now tests heads
-that span more than 2^31 ns as near and far. Both new tests fail on the RTL
-of release 1.2 (28 of 100 reset points failed, and OVERFLOW[0] read 9 10 us
-after the 40 requests began) and pass on the mended RTL. The bench also tests
-stalls of 2^32 - 2^19 and 2^33 - 2^18 ns with a port whose records waited
-through them, and a request and its copy stamped a few ns either side of R
-just after a core reset and just after a time with no port in the merge. The
-sign-off command's lock, design, bench, coverage and mutants groups pass on
-the mended RTL (19 of 19 bench items, 99.6% of lines and branches, the two
-known surviving mutants below). To fit the limit of twelve bench runs, a run
-may now list tests, such as ``+test=wrap,long_stall``, each started from a
-full reset.
+ns steps across the handshake on both quads) fail on the RTL of release 1.2
+(28 of 100 reset points failed, and OVERFLOW[0] read 9 10 us after the 40
+requests began). ``stall_short_of_wrap`` and ``stall_short_of_two_wraps``
+(stalls of 2^32 - 262 and 2^33 - 300 ns, stepped), ``jump_short_of_wrap`` and
+``jump_short_of_two_wraps`` (the same lengths in one jump of the time base),
+``join_in_stall`` (a lookup port joins in the last 2^32 ns of a stall of 1.49
+x 2^32 ns), ``rejoin_in_stall`` (ports join 2^31 + 2^29 ns apart after a time
+in the stall with no port in the merge) and ``aging_in_queue`` (a copy right
+after an insert four quarters behind stream time) fail on the merge as first
+mended (commit ``4683815``), except ``rejoin_in_stall``, which fails there
+only at PREFETCH_DEPTH 6, a depth that the sign-off bench does not build.
+Every test passes on this release's RTL. The bench also tests stalls of 2^32
+- 2^19 and 2^33 - 2^18 ns, and a request and its copy stamped a few ns either
+side of R just after a core reset and just after a time with no port in the
+merge. The sign-off command's lock, design, bench, coverage and mutants
+groups pass (19 of 19 bench items, 99.68% of lines and 99.67% of branches,
+the two surviving mutants below), and so do the 24 runs from random power-up
+values. To fit the limit of twelve bench runs, a run may list tests, such as
+``+test=wrap,long_stall``, each started from a full reset.
 
-Release 1.3 is **not signed off**. Run r61
-(``runs/r61_merge_reference.rst``) built the block from synthesis with this
-release's RTL, which fills 53.88% of the frozen core. The sign-off command passed every check that
-it measures on the block (setup +14.3 ps, hold +7.6 ps, worst clock edge
-48.2 ps at TT) and failed only on a pending row left from r59 with nothing
-under it; run again on the same database without that row, it read SIGNOFF PASS with 28 checks passed. Every own check passed. The 1.1
-ECO on that database had not ended when these notes were written. The derivative reached global
-routing in r61 (func setup +1.2 ps) and was not routed. In r59 its core
-reset path into port 4's write-pointer synchronizer, which carried a hold
-delay cell meant for the pointer's crossing, lost 57.2 ps after routing,
-and four scan-enable pins were up to 0.9 ps over the slew limit. Neither has
-a mend in the flow yet, and both stand in ``tb/pending``. Until one run of
-each level gives SIGNOFF PASS with every own check passing, the signed-off
-databases are those of releases 1.0 to 1.2, which have the first two faults
-above.
+Release 1.3 is **not signed off**. Run r63 (``runs/r63_long_wait.rst``)
+built the block from synthesis with this release's RTL, which fills 53.95% of
+the frozen core, and it reads SIGNOFF PASS with 28 checks passed (setup +3.5
+ps at SS, hold +6.1 ps at FF, worst clock edge 53.0 ps at TT) and every own
+check passed. The synthesis keeps Kogge-Stone carry trees in the merge
+alone, since with them everywhere the mended RTL filled 54.7% of the core.
+The 1.1 ECO on that database and the derivative had not ended when these
+notes were written; the run record says how far they got. The derivative's
+r59 misses (a core reset path into port 4's write-pointer synchronizer, which
+carried a hold delay cell meant for the pointer's crossing, at -57.2 ps after
+routing, and four scan-enable pins up to 0.9 ps over the slew limit) have no
+mend in the flow yet and stand in ``tb/pending``. Until one run of each level
+gives SIGNOFF PASS with every own check passing, the signed-off databases are
+those of releases 1.0 to 1.2, which have the first two faults and the last
+one above.
 
 Known weaknesses of release 1.3, besides those of the earlier releases:
 
 - ORDER_ERROR still judges each record by its signed difference from the
   one before. After a stall whose length modulo 2^32 ns lies between about
-  2^31 and 2^32 ns, the first record captured after it that leaves right
-  after one captured before it sets ORDER_ERROR although the order was
-  kept.
-- A stall whose length lies within a few hundred ns below a multiple of
-  2^32 ns lets fresh records leave ahead of waiting ones, and the waiting
-  port drops what it captures for up to a few hundred ns.
-- A head more than about 128 ns behind the merged stream, such as that of
-  a port that joins more than 64 ns behind the others (outside the interface
-  specification's 8 ns bound), waits almost 2^32 ns (4.3 s) of stream time,
-  and its port drops the records that it captures meanwhile once its FIFO
-  is full. ``late_join`` checks that such a head waits, not for how long.
-- Until the first record leaves after a core reset or after a time with no
-  port in the merge, heads that span 2^31 ns or more are not ordered by
-  their distance. They can meet only when ports join that far apart during
-  one north stall in which, for a time, no port took part. Their order is
-  then free, and a cycle among three or more of them costs two core cycles
-  in which no record is picked (``order_after_idle``).
+  2^31 and 2^32 ns, the first record captured after it, which leaves right
+  after the last held record, sets ORDER_ERROR although the order was kept.
+  No test checks ORDER_ERROR after a long stall.
+- Records that reach the FIFOs within a few core cycles of the end of a
+  long stall are split into held and fresh by each read side's view of its
+  write pointer, which a synchronizer delays. A port in the merge may trail
+  the others by up to 8 ns, so a fresh record can leave after a held one of
+  another port that is younger, which sets ORDER_ERROR.
+- A quad starts no long wait while one of its FIFOs keeps taking records at
+  least every 2^30 ns. If in a north stall longer than 2^31 ns a port keeps
+  receiving records so sparsely that its FIFO never fills, the held records
+  of the other ports of its quad are ordered by R alone, as in the merge as
+  first mended, and a port can be held back.
+- A head more than about 128 ns behind the merged stream, such as that of a
+  port that joins more than 64 ns behind the others (outside the interface
+  specification's 8 ns bound), waits up to almost 2^32 ns (4.3 s) of stream
+  time, or about 2^30 ns where it is the only port of its quad in the merge,
+  and its port drops the records that it captures meanwhile once its FIFO is
+  full. ``late_join`` checks that such a head waits, not for how long, and no
+  test covers the 2^30 ns release.
+- Held records whose timestamps span 2^31 ns or more, which only ports that
+  joined a long stall that far apart can hold, leave in a free order, and a
+  cycle among three or more of them costs two core cycles in which no record
+  is picked.
 - After a stall longer than the timeout, the jump in stream time ends the
   table's entries under operations still queued, so up to about eight
-  queued copies miss (one in ``long_stall``), as the aging rule allows.
-- ``long_stall`` checks its stall phase against the stimulus, not the
-  model (every stalled copy counts once as a pair or a miss), and jumps the
-  time base instead of waiting 2.1 s. ``reset_race`` sweeps only the second
-  reset's phase, with the first always 0.5 ns after an hclk edge. The
-  model's reference is checked at one and two records back, not at
-  mixtures of the two. The model lets R lapse only when a CONTROL write
-  disables every port, not when the ports leave the merge by tap resets or
-  stopped tap clocks, and no test covers those. The stall tests judge the
-  pairs and OVERFLOW 10 us after the stall. No mutant of the sign-off
-  command's draw lies in the reference logic, which three hand-made faults
-  (R kept with no port in the merge, R without its lag, a record passed for
-  heads in a cycle) showed the new tests to catch.
+  queued copies miss, as the aging rule allows.
+- The stall tests jump or step the time base instead of waiting seconds,
+  and check their stall phase against the stimulus, not the model (every
+  stalled copy counts once as a pair or a miss). The model marks long waits
+  only in north-stall phases, by the time-base steps of the stall, not by
+  the records that the FIFOs take. No test resets a quad while held records
+  leave (the read side then marks every later record of that quad fresh), or
+  covers an insert that is live at its own operation and turns stale just
+  before the next one. ``reset_race`` sweeps only the second reset's phase,
+  with the first always 0.5 ns after an hclk edge. The stall tests judge the
+  pairs and OVERFLOW 10 us after the stall.
+- Two mutants of the sign-off command's draw survive in control logic. 107
+  lets port 5's write side take transfers while its quad holds; this shows
+  only for transfers captured at the 9th and 10th tap edge after a tap reset
+  rises, which the interface specification lets the block take or ignore.
+  109 loads the table's apply_mark register on every cycle instead of with
+  update_valid; it is read only when apply_valid, update_valid one cycle
+  late, is high, so the change cannot be seen, but the command's proof of
+  that did not end.
 
 Release 1.2
 -----------

@@ -2,8 +2,8 @@ History of the runs
 ===================
 
 The RTL was frozen at commit ``47ce3b7``, with the outline that it gives
-(170.640 x 142.290 um) fixed in ``flow/plan.tcl``. It has changed three
-times since, each time with a reason. Commit ``3cf7b6d`` registers the table's
+(170.640 x 142.290 um) fixed in ``flow/plan.tcl``. It has changed since,
+each time with a reason. Commit ``3cf7b6d`` registers the table's
 set-state read in each group of 16 sets, because of run r07's timing
 (``doc/design_review.rst``, F3). Commit ``b0d994d`` counts the AHB slave's
 refusal mark only while hresetn is high, because of the gate-level runs of
@@ -11,7 +11,12 @@ r12. Commits ``7fe9d98`` and ``dac0278`` mend two faults that lose data on
 legal input, the merge order after a north stall of more than 2^31 ns and
 the quad FIFO reset handshake, which the bench tests ``long_stall`` and
 ``reset_race`` show, and ``c390e05`` cuts the mend's merge reference to its
-bits 31:20 because of r54's floorplan check (release 1.3).
+bits 31:20 because of r54's floorplan check (release 1.3). Commit
+``6e9ce76`` takes the reference to bits 31:6 and lets it lapse, and
+``ed74294`` and ``6deeb05`` add the merge's long waits and make an insert
+already four quarters behind stream time write an entry that is not live,
+for faults that the bench tests ``stall_short_of_wrap``, ``join_in_stall``,
+``jump_short_of_wrap`` and ``aging_in_queue`` show.
 
 Sign-off runs
 -------------
@@ -117,6 +122,14 @@ table (``index.rst``).
        hold +7.6 ps, worst clock edge 48.2 ps), and it failed only on the
        pending row of r59's clock edge; run again at ``7f2446a`` without that row, it read SIGNOFF PASS with 28 checks passed, and every own check passed. The derivative
        reached global routing.
+   * - r63
+     - RTL of ``6deeb05``, flow of ``540f5cd``, sign-off at ``d5708c9``
+     - the block of release 1.3 with the merge's long waits and the insert
+       aging mend, from synthesis in a clean clone with an empty build
+       folder: SIGNOFF PASS with 28 checks passed (setup +3.5 ps, hold
+       +6.1 ps, worst clock edge 53.0 ps) after a first sign-off run that
+       failed only on the name of the new crossing, and every own check
+       passed.
 
 Run r18 is ``make signoff THREADS=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a clean clone of commit ``75bf208`` with an

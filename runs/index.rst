@@ -255,6 +255,15 @@ are placed standard cells with scan, taps and buffers.
      - not run
      - not run
      - not kept
+   * - r63 (``r63_long_wait.rst``)
+     - RTL of 6deeb05, flow of 540f5cd (clean clone, empty build folder), sign-off again at d5708c9
+     - txc: synthesis to GDS, sign-off, views and own checks; the 1.1 ECO and txc_compact after and beside it (see the record)
+     - txc -40.0 at global routing, -17.4 routed, +3.5 after its ECO stage and at sign-off; txc_compact +2.8 at global routing
+     - 0 (txc)
+     - txc +6.1 at sign-off; txc_compact +5.0 (func) and -1.9 (shift) at global routing
+     - 0 congested gcells (both levels)
+     - 0 router violations (txc, both routes)
+     - 10,609.4 (txc), 10,551.1 at global routing (txc_compact)
    * - r62 (``r61_merge_reference.rst``)
      - 6e9ce76 with ``r62_reset_guard.patch`` (clean clone; r61's build folder of the derivative, run again from the floorplan)
      - txc_compact to global routing with the trial flow change for its reset paths

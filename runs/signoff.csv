@@ -2,19 +2,19 @@ name,figure,value
 txc,bench_cycles,10627
 txc,bench_half_share_records_per_kcycle,980
 txc,bench_records_per_kcycle,1000
-txc,cell_area_um2,10567.9
+txc,cell_area_um2,10609.4
 txc,core_area_um2,24280.4
 txc,die_area_um2,25650.9
-txc,excepted_endpoints,512
+txc,excepted_endpoints,516
 txc,exceptions,19
-txc,hold_slack_ns,0.007558
+txc,hold_slack_ns,0.006056
 txc,max_delays_ns,1
 txc,period_ns,1
-txc,power_mw,80.3823
-txc,setup_slack_ns,0.014258
-txc,synth_cells,62219
-txc,timed_endpoints,55572
-txc,wire_length_um,479202
+txc,power_mw,81.0499
+txc,setup_slack_ns,0.003504
+txc,synth_cells,62351
+txc,timed_endpoints,56334
+txc,wire_length_um,491705
 txc_compact,bench_cycles,10627
 txc_compact,bench_half_share_records_per_kcycle,980
 txc_compact,bench_records_per_kcycle,1000

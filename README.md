@@ -24,16 +24,17 @@ floorplan, with the same flow scripts.
 | 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
 | 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` and the block's own checks, but not the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
-| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off**: in run r61 the block passed every check that the sign-off command measures (setup +14.3 ps, hold +7.6 ps, worst clock edge 48.2 ps at TT) and every own check, and failed only on a pending row left from r59 with nothing under it; run again on the same database without that row, it read `SIGNOFF PASS txc: 28 passed`; the 1.1 ECO on that block database was running when this commit was made; the derivative reached global routing (+1.2 ps) and was not routed, and its r59 misses (a reset path at -57.2 ps after routing, four slew misses under 1 ps) have no mend in the flow; the open items are in `tb/pending` | r61, `6e9ce76` and `7f2446a` (`runs/r61_merge_reference.rst`); earlier runs r54 to r59 of the first mend (`runs/r59_mend.rst`) |
+| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off as a release**: the block reads `SIGNOFF PASS txc: 28 passed` with every own check passed (setup +3.5 ps, hold +6.1 ps, worst clock edge 53.0 ps at TT); the 1.1 ECO on that block and the derivative were still running when this commit was made (see `runs/r63_long_wait.rst` for how far they got); the derivative's r59 misses (a reset path at -57.2 ps after routing, four slew misses under 1 ps) have no mend in the flow; the open items are in `tb/pending` | r63, RTL of `6deeb05`, sign-off at `d5708c9` (`runs/r63_long_wait.rst`); earlier runs r54 to r61 of the first mends (`runs/r59_mend.rst`, `runs/r61_merge_reference.rst`) |
 
-This commit's RTL, bench and scripts build release 1.3, which mends two
-faults that the RTL of releases 1.0 to 1.2 has (a port shut out of the
-merge after a north stall of more than 2^31 ns, and a quad deadlocked by a
-tap reset inside its FIFO reset handshake) and two faults of the merge's
-first mend (a port shut out after a stall just short of a multiple of
-2^32 ns, and the first records after a core reset or an idle merge leaving
-newest first). They are described in the release notes
-(`doc/release_notes.rst`, Release 1.3). The databases of releases 1.0 to 1.2 are built by checking
+This commit's RTL, bench and scripts build release 1.3, which mends three
+faults that the RTL of releases 1.0 to 1.2 has (a port shut out of the merge
+after a north stall of more than 2^31 ns, a quad deadlocked by a tap reset
+inside its FIFO reset handshake, and a lookup that paired with an insert
+whose entry the aging rule had already ended) and two faults of the merge's
+first mends (ports shut out after stalls just short of a multiple of 2^32 ns
+or after joins during a long stall, and the first records after a core reset
+or an idle merge leaving newest first). They are described in the release
+notes (`doc/release_notes.rst`, Release 1.3). The databases of releases 1.0 to 1.2 are built by checking
 out the commits above.
 
 The flow scripts are shared by the levels since commit `72c6ca4`. r52 is
@@ -60,28 +61,29 @@ is in the integration guide (`doc/integration.rst`), and the history of the
 runs in `runs/history.rst`.
 
 The figures below are those of releases 1.0 and 1.2 and of the block of
-release 1.3 in run r61 (commit `6e9ce76`, its sign-off command run again at
-`7f2446a`), which is signed off as a level.
+release 1.3 in run r63 (RTL of commit `6deeb05`, laid out with the flow of
+`540f5cd`, its sign-off command run at `d5708c9`), which is signed off as a
+level.
 
-| target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r52) | txc, 1.3 (r61) |
+| target | limit | txc, 1.0 (r47) | txc_compact, 1.2 (r52) | txc, 1.3 (r63) |
 |---|---|---|---|---|
-| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +5.3 / +6.4 / +5.0 ps | +14.3 / +23.5 / +17.4 ps |
-| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +42.0 / +22.1 / +5.1 ps | +42.6 / +22.9 / +7.6 ps |
-| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +423.9 / +42.0 ps | +481.2 / +42.6 ps |
-| slew, capacitance, fanout | within the library's limits | met (sign-off) | met (sign-off; worst SE slew 0.3002 ns at FF) | met (sign-off; worst SE slew 0.3175 ns at FF) |
-| clock edges | at most 60 ps at TT | 47.9 ps | 52.2 ps | 48.2 ps |
-| hold buffers | at most 8% of cell area | 4.63% | 4.78% | 4.66% |
-| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 315.3 ps at SS | 318.0 ps at SS |
-| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 59.8 ps (tap_b_clk, SS) | 52.8 ps (tap_a_clk, SS) |
-| starting utilization, aspect | 53%, 1.2:1 (block); die at most 22,050 um2 at 1.2:1 (derivative) | 53.32%, 1.199:1 | 62.51%, 1.200:1, die 22,015.9 um2 | 53.88%, 1.199:1 |
-| SLVT share | at most 32% of cells | 2.42% | 2.17% | 2.44% |
+| setup at SS / TT / FF, func | met | +18.8 / +21.7 / +16.6 ps | +5.3 / +6.4 / +5.0 ps | +3.5 / +23.9 / +17.2 ps |
+| hold at SS / TT / FF, func | met | +40.6 / +21.2 / +6.0 ps | +42.0 / +22.1 / +5.1 ps | +41.6 / +23.6 / +6.1 ps |
+| setup and hold at SS, shift | met | +494.9 / +40.6 ps | +423.9 / +42.0 ps | +442.9 / +41.6 ps |
+| slew, capacitance, fanout | within the library's limits | met (sign-off) | met (sign-off; worst SE slew 0.3002 ns at FF) | met (sign-off; worst slew 0.2604 ns at SS) |
+| clock edges | at most 60 ps at TT | 47.9 ps | 52.2 ps | 53.0 ps |
+| hold buffers | at most 8% of cell area | 4.63% | 4.78% | 4.76% |
+| core_clk insertion | at most 350 ps at SS, TT and FF | 315.0 ps at SS | 315.3 ps at SS | 316.9 ps at SS |
+| skew of every tree | at most 80 ps at SS, TT and FF | 54.3 ps (core_clk, SS) | 59.8 ps (tap_b_clk, SS) | 53.0 ps (core_clk, SS) |
+| starting utilization, aspect | 53%, 1.2:1 (block); die at most 22,050 um2 at 1.2:1 (derivative) | 53.32%, 1.199:1 | 62.51%, 1.200:1, die 22,015.9 um2 | 53.95%, 1.199:1 |
+| SLVT share | at most 32% of cells | 2.42% | 2.17% | 2.56% |
 | routing layers | M1 to M7, M8 and M9 power only | met | met | met |
 | static IR drop | at most 3% per rail | 1.23% | 1.23% | 1.23% |
 | record-to-pair latency | at most 7 cycles | 6, 7 behind another operation | 6, 7 behind another operation | 6, 7 behind another operation |
 | sustained throughput | at least 980 records per 1,000 cycles | 1000 | 1000 | 1000 |
-| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 | 61,027 (the 1.1 RTL) | 62,229 synthesized cells at `PREFETCH_DEPTH` 2 |
+| size | about 50,000 placed instances (estimate) | 60,880 synthesized cells at `PREFETCH_DEPTH` 2 | 61,027 (the 1.1 RTL) | 62,351 synthesized cells at `PREFETCH_DEPTH` 2 |
 
-Power (80.0 mW, 79.6 mW and 80.4 mW at TT), IR drop and every timing figure on a path
+Power (80.0 mW, 79.6 mW and 81.0 mW at TT), IR drop and every timing figure on a path
 through a memory macro are estimates, because the memories have only a
 typical view. The 1.1 ECO's figures are in the release notes.
 
@@ -146,11 +148,11 @@ Other targets:
 
 | target | result |
 |---|---|
-| `make synth` | `build/txc/1_synth.v` and its cell report |
+| `make synth` | `build/txc/1_synth.v` and its cell report (Kogge-Stone carry trees in the merge, the stock trees elsewhere) |
 | `make floorplan`, `make pdn`, `make place` | `build/txc/2_floorplan.odb`, `3_pdn.odb`, `4_place.odb` with reports in `build/txc/reports/` |
 | `make cts`, `make hold` | `5_cts.odb` (each clock gate copied at the clusters of its registers, trees of SLVT cells from the root nets, far registers moved to the nearest leaf, three delay buffers ahead of each tap tree, slew repair with scan_enable free, setup repair, func-mode hold repair at SS, TT and FF, one clock report per corner), `5_hold.odb` (shift-mode hold repair) |
 | `make grt`, `make route` | `6_grt.odb` (a buffer for each far register of a slow clock leaf, global routes, func-mode repair of slew, setup with a 10 ps margin and hold with 8 ps and 20 ps more at the macro clock pins, then shift-mode hold repair with scan_enable free and the shift SDC read on the global-route wires, so that its port-budget reference is the one that sign-off measures, and with setup timed as in func mode, so that no delay cell goes where func setup lacks room), `7_route.odb` (detailed routes) |
-| `make eco` | `7_eco.odb`: the routed database extracted and reported in both modes, each mode's SDC read after the extracted wires as sign-off reads it, repaired in func mode (slew with a 20% margin, setup to a 10 ps margin, each macro clock pin on a clock leaf with an edge within 5 ps of the 60 ps bar at TT moved to a leaf buffer of its own beside the macro, then register and clock-gate clock edges within 5 ps of that bar by upsizing their drivers, hold where it fails at SS, TT and FF) and in shift mode (hold where it fails, with scan_enable free and func-mode setup as at global routing), every signal net routed again from its global routes when any net changed, then extracted and reported again, with the worst clock sink edge at TT (`build/txc/reports/eco.rpt`); with nothing to repair it routes nothing |
+| `make eco` | `7_eco.odb`: the routed database extracted and reported in both modes, each mode's SDC read after the extracted wires as sign-off reads it, repaired in func mode (logic loads moved off delay cells that also delay a macro input on a failing setup path, slew with a 20% margin, setup to a 10 ps margin, each macro clock pin on a clock leaf with an edge within 5 ps of the 60 ps bar at TT moved to a leaf buffer of its own beside the macro, then register and clock-gate clock edges within 5 ps of that bar by upsizing their drivers, hold where it fails at SS, TT and FF) and in shift mode (hold where it fails, with scan_enable free and func-mode setup as at global routing), every signal net routed again from its global routes when any net changed, then extracted and reported again, with the worst clock sink edge at TT (`build/txc/reports/eco.rpt`); with nothing to repair it routes nothing |
 | `make trim` | `7_trim.odb`: cells on setup paths within 2 ps of failing on the ECO stage's extracted wires swapped from RVT to LVT, the slowest stage of the worst path first, which needs no new wires; a miss of more than 20 ps is left as it is for sign-off to report; both modes reported (`build/txc/reports/trim.rpt`) |
 | `make final`, `make gds`, `make views` | `8_final.odb` and `8_final.def`, the trimmed database with filler cells, `final.gds`, and the hand-off views in `build/txc/views/`: LEF abstract, netlist, Liberty and SPEF for SS, TT and FF, and the SDC of both modes |
 | `make scan-shift`, `make four-state`, `make own-measures` | the project's own checks, each also as `NAME-fault` |
