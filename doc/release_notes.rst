@@ -115,9 +115,11 @@ the frozen core, and it reads SIGNOFF PASS with 28 checks passed (setup +3.5
 ps at SS, hold +6.1 ps at FF, worst clock edge 53.0 ps at TT) and every own
 check passed. The synthesis keeps Kogge-Stone carry trees in the merge
 alone, since with them everywhere the mended RTL filled 54.7% of the core.
-The 1.1 ECO on that database and the derivative had not ended when these
-notes were written; the run record says how far they got. The derivative's
-r59 misses (a core reset path into port 4's write-pointer synchronizer, which
+The 1.1 ECO on that database misses setup by 22.8 ps at SS (six counter
+bits behind its counter-clear logic, which its script places without a
+setup repair). The derivative was routed with setup +2.2 ps and no
+electrical miss before its ECO stage, which had not ended when these notes
+were written. The derivative's r59 misses (a core reset path into port 4's write-pointer synchronizer, which
 carried a hold delay cell meant for the pointer's crossing, at -57.2 ps after
 routing, and four scan-enable pins up to 0.9 ps over the slew limit) have no
 mend in the flow yet and stand in ``tb/pending``. Until one run of each level

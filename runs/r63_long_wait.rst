@@ -180,3 +180,56 @@ second sign-off run) and the placed layout ``r63_layout.png``. Power, IR
 drop and every path through a memory rest on the memories' typical views
 and are estimates. The setup margin at SS (+3.5 ps) is the thinnest of the
 block's releases.
+
+The 1.1 ECO
+-----------
+
+``make signoff-eco1`` ran on the block's final database after the block's
+steps. Its plan stopped first with ``no net gives the inverse of the ID
+select``: the new synthesis computes the ID select but not its inverse.
+Commit ``7bbf9ee`` lets the plan take either polarity and the ECO add an
+inverter, and the run was started again with that change in the clone:
+
+::
+
+  Counter clear: 41 cut nets (34 OR, 3 AND with the inverse, 4 selects)
+  Logic of the change: 65 cells
+  Placement: 70 new cells on the sites of 248 fillers, 16 of them with a gap to refill; 5 buffers on the clear nets
+  Detailed route: 0 violations, 0 nets without routes, 1479 s
+  func  SS  setup WNS    -22.8 ps  hold WNS     41.6 ps
+
+The netlist matched the patched RTL's next-state functions. The sign-off
+command on ``signoff/txc_eco1.toml`` failed on setup:
+
+::
+
+  FAIL  slack        38 of 39 items passed, 311 s
+          fail setup/func/SS: -0.022843 ns (at least 0), reg_address[3]$_DFFE_PP_/QN to u_registers.counter[434]$_SDFFE_PP0P_/D; 6 of 28008 endpoints miss, by 0.09366 ns in all
+
+The path runs from the register address through the write decode and the
+ECO's clear OR (``eco1_clear_13``) into the enable that a counter's 32 bits
+share, which an INVx1 (105.7 ps) and a BUFx2 (87.4 ps) drive. The ECO script
+places its cells and routes them without a setup repair, so nothing sized
+that enable up. It stands in ``tb/pending`` (``txc_eco1:slack``). A sizing
+step on the change's paths before the ECO's route is the likely mend; it
+was not tried.
+
+The derivative
+--------------
+
+The derivative (1.1 netlist, 63.12% of its frozen core) ran beside the
+block: global routing +2.8 ps func and -1.9 ps shift hold, detailed route
+0 violations in 3,987 s on 6 threads, and before its ECO stage:
+
+::
+
+  func  before setup WNS      2.2 ps  TNS        0.0 ps      0 endpoints  hold WNS      5.0 ps      0 endpoints
+  func  before 0 slew, capacitance and fanout violations
+  func  before clock sink edges at TT: worst 77.0 ps at u_back.hit_valid$_SDFF_PN0_/CLK, 3 over the 60 ps bar
+  func  repair: 19 cells added, 0 of them delay cells, 8 resized
+  func  macro clock pins: 3 on leaf buffers of their own
+
+Neither r59 miss (the reset path, the scan-enable slews) shows before this
+ECO stage. The stage's reroute was still running when this record was
+written, so the derivative has no sign-off figures from this run, and its
+r59 rows stay in ``tb/pending``.

@@ -24,7 +24,7 @@ floorplan, with the same flow scripts.
 | 1.0 | `txc` | **signed off**: `SIGNOFF PASS txc: 28 passed`, every own check passed | r32, `42675dd`; built again with the same final DEF by r38 and by r47, and to the same final DEF by r52 |
 | 1.1 | `txc_eco1`, a functional ECO on 1.0 | **signed off**: `SIGNOFF PASS txc_eco1: 29 passed`, every own check passed | r38, `b1081e9` (`runs/r38_release11.rst`); built again with the same final DEF by r47 |
 | 1.2 | `txc_compact`, 1.1 in the smaller outline | `SIGNOFF PASS txc_compact: 28 passed`, every own check passed; **release not closed**: the release run of that commit reached `SIGNOFF PASS txc: 28 passed` and the block's own checks, but not the 1.1 ECO | r52, `5c2d7e0` (`runs/r52_release12.rst`), a release run of all three levels that was not complete |
-| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off as a release**: the block reads `SIGNOFF PASS txc: 28 passed` with every own check passed (setup +3.5 ps, hold +6.1 ps, worst clock edge 53.0 ps at TT); the 1.1 ECO on that block and the derivative were still running when this commit was made (see `runs/r63_long_wait.rst` for how far they got); the derivative's r59 misses (a reset path at -57.2 ps after routing, four slew misses under 1 ps) have no mend in the flow; the open items are in `tb/pending` | r63, RTL of `6deeb05`, sign-off at `d5708c9` (`runs/r63_long_wait.rst`); earlier runs r54 to r61 of the first mends (`runs/r59_mend.rst`, `runs/r61_merge_reference.rst`) |
+| 1.3 | `txc`, `txc_eco1` and `txc_compact` built from the mended RTL | **not signed off as a release**: the block reads `SIGNOFF PASS txc: 28 passed` with every own check passed (setup +3.5 ps, hold +6.1 ps, worst clock edge 53.0 ps at TT); the 1.1 ECO on that block misses setup by 22.8 ps at SS on a counter-clear path that its script does not repair; the derivative was routed (setup +2.2 ps, 0 electrical misses before its ECO stage) and its ECO stage was still running when this commit was made, so its r59 misses (a reset path at -57.2 ps after routing, four slew misses under 1 ps) stay listed; the open items are in `tb/pending` | r63, RTL of `6deeb05`, sign-off at `d5708c9` (`runs/r63_long_wait.rst`); earlier runs r54 to r61 of the first mends (`runs/r59_mend.rst`, `runs/r61_merge_reference.rst`) |
 
 This commit's RTL, bench and scripts build release 1.3, which mends three
 faults that the RTL of releases 1.0 to 1.2 has (a port shut out of the merge
