@@ -206,6 +206,16 @@ command on ``signoff/txc_eco1.toml`` failed on setup:
   FAIL  slack        38 of 39 items passed, 311 s
           fail setup/func/SS: -0.022843 ns (at least 0), reg_address[3]$_DFFE_PP_/QN to u_registers.counter[434]$_SDFFE_PP0P_/D; 6 of 28008 endpoints miss, by 0.09366 ns in all
 
+The command also failed its record group, whose figures for ``txc_eco1``
+in ``runs/signoff.csv`` are those of release 1.1's block (for example setup
++16.6 ps recorded against -22.8 ps); only a passing run is recorded. Every
+other group passed, and so did the next-state comparison of the ECO's
+netlist (its fault run failed as it should):
+
+::
+
+  SIGNOFF FAIL txc_eco1 (not signed off): 28 passed; failed: slack, record; not applicable: antenna, rebuilt, levels, faults
+
 The path runs from the register address through the write decode and the
 ECO's clear OR (``eco1_clear_13``) into the enable that a counter's 32 bits
 share, which an INVx1 (105.7 ps) and a BUFx2 (87.4 ps) drive. The ECO script
