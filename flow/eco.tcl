@@ -137,6 +137,23 @@ proc macro_bound {iterm depth} {
   return 0
 }
 
+# Count a net's loads that lead to a macro input, and list the others
+proc sort_loads {net depth} {
+  set macro_loads 0
+  set logic_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[macro_bound $iterm $depth]} {
+      incr macro_loads
+    } else {
+      lappend logic_loads $iterm
+    }
+  }
+  return [list $macro_loads $logic_loads]
+}
+
 # Split logic loads off delay cells on setup paths
 # Hold repair can put a delay cell ahead of an inverter or buffer that drives both a macro
 # input, which needs the delay, and logic on a setup path, which cannot take it. In r63 an
@@ -180,18 +197,7 @@ proc split_delay_cell_loads {bar} {
       if {$source_net eq "NULL" || $delay_net eq "NULL"} {
         continue
       }
-      set macro_loads 0
-      set logic_loads {}
-      foreach iterm [$delay_net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[macro_bound $iterm 2]} {
-          incr macro_loads
-        } else {
-          lappend logic_loads $iterm
-        }
-      }
+      lassign [sort_loads $delay_net 2] macro_loads logic_loads
       if {$macro_loads > 0 && [llength $logic_loads] > 0} {
         foreach iterm $logic_loads {
           $iterm disconnect
@@ -228,18 +234,7 @@ proc split_delay_cell_loads {bar} {
       if {$output_net eq "NULL"} {
         continue
       }
-      set macro_loads 0
-      set logic_loads {}
-      foreach iterm [$output_net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[macro_bound $iterm 1]} {
-          incr macro_loads
-        } else {
-          lappend logic_loads $iterm
-        }
-      }
+      lassign [sort_loads $output_net 1] macro_loads logic_loads
       if {$macro_loads == 0 || [llength $logic_loads] == 0} {
         continue
       }
